@@ -1,0 +1,42 @@
+{
+  "top": "beas_rre",
+  "files": [
+    "rtl/rre_clock_gate.sv",
+    "rtl/rre_sync.sv",
+    "rtl/rre_reset_sync.sv",
+    "rtl/rre_sram.sv",
+    "rtl/rre_axis_slice.sv",
+    "rtl/rre_cir_fifo.sv",
+    "rtl/rre_ingest.sv",
+    "rtl/rre_store.sv",
+    "rtl/rre_lane.sv",
+    "rtl/rre_tap_fetch.sv",
+    "rtl/rre_peak.sv",
+    "rtl/rre_timestamp.sv",
+    "rtl/rre_record_fifo.sv",
+    "rtl/rre_sequencer.sv",
+    "rtl/rre_regs.sv",
+    "rtl/beas_rre.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "clk_cfg", "period_ns": 26.667, "target_ns": 26.667},
+    {"port": "clk_rx", "period_ns": 16.026, "target_ns": 16.026},
+    {"port": "clk_fab", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_cfg_n", "active": "low", "sync": false},
+    {"port": "rst_rx_n", "active": "low", "sync": false},
+    {"port": "rst_fab_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/rre_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/beas_rre_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
