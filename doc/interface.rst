@@ -84,17 +84,18 @@ offset  name           type  reset        fields
 0x4C    TEMPLATE7      RW    0x00000000   15:0 TI[7], 31:16 TQ[7]
 0x50    DROP_COUNT     RO    0x00000000   15:0, rounds dropped, stops at 65,535
 0x54    ROUND_COUNT    RO    0x00000000   15:0, rounds finished, wraps
-0x58    PERF_SLOT_MAX  RC    0x00000000   15:0, longest slot in clk_core cycles; a read
-                                          returns it and clears it
+0x58    PERF_SLOT_MAX  RO    0x00000000   15:0, longest slot of the last finished round,
+                                          in clk_core cycles
 0x5C    PERF_ROUND     RO    0x00000000   19:0, cycles of the last finished round
 0x60    ID             RO    0x52524501   block identifier and version
 ======= ============== ===== ============ ===============================================
 
 All RW registers from 0x00 to 0x4C are staging registers and read back as
-staged. The committed set is not readable. DROP_COUNT, ROUND_COUNT and EVENTS
-count in ``clk_cfg`` from the core's event pulses. PERF_SLOT_MAX and
-PERF_ROUND live in ``clk_core`` and are read through the timed
-``clk_cfg``/``clk_core`` path; ``rst_core_n`` clears them.
+staged. The committed set is not readable. EVENTS is set in ``clk_cfg`` from
+the core's event pulses. DROP_COUNT, ROUND_COUNT, PERF_SLOT_MAX and PERF_ROUND
+count in ``clk_core`` and are read through the timed ``clk_cfg``/``clk_core``
+path, so ``rst_core_n`` clears them and ``rst_cfg_n`` does not. A read returns
+the value from before the ``clk_core`` edge on which the read is sampled.
 
 Where requests meet
 -------------------
@@ -109,8 +110,8 @@ two writes outstanding                             The port takes one write at a
                                                    are valid and no response is waiting.
 an event and a write-one-to-clear on one EVENTS    The event wins and the bit stays set.
 bit in one cycle
-a read of PERF_SLOT_MAX and a new maximum in one   The read returns the old value and the register takes the
-cycle                                              new maximum, so no slot is lost.
+a read of a core counter on the edge where it      The read returns the value from before the edge.
+changes
 a commit and a take on one ``clk_core`` edge        The take gets the set committed before that edge.
 a commit with a staging write in the same cycle     Impossible, the port takes one write at a time.
 the record FIFO full                               The engine waits before the pass that would make the next

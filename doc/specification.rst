@@ -245,8 +245,8 @@ interval of 1 ms (75,000 cycles). A slot is counted from the cycle its first
 pass starts to the cycle the next slot's first pass starts (for slot 15, the
 cycle the set is released). A round is counted from its take to its release.
 Both counts assume that ``m_res_tready`` is held high. The engine keeps the
-longest slot since the last clear in ``PERF_SLOT_MAX`` and the last round in
-``PERF_ROUND``; the testbench reads them and prints ``FIGURE slot_cycles N``
+longest slot of the last finished round in ``PERF_SLOT_MAX`` and the length of
+that round in ``PERF_ROUND``; the testbench reads them and prints ``FIGURE slot_cycles N``
 and ``FIGURE round_cycles N``.
 
 The lanes are lag-parallel. With N lanes (parameter ``LANES``, 3 to 5) a lane
@@ -308,8 +308,9 @@ reset            effect
 ``rst_core_n``   Both FIFO sides empty. The engine drops its round, the shadows
                  return to their defaults, the record FIFO empties and the ingest
                  owns set A again. ``m_res_tvalid`` is low during the reset. The
-                 registers keep their values; events that were in flight may be
-                 lost, but no event is raised by the reset.
+                 core counters (DROP_COUNT, ROUND_COUNT, PERF_*) clear. The
+                 staging and committed registers keep their values; events in
+                 flight may be lost, but no event is raised by the reset.
 ``rst_cfg_n``    Staging registers, committed ``enable``, status, events and
                  ``irq`` return to their defaults. The AXI4-Lite port is not
                  ready during the reset. The engine finishes its round on its
