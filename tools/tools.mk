@@ -1,0 +1,26 @@
+# Tool binding for the Makefile: synthesis, place and route, simulation, equivalence
+
+THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = $(GATESYN) --run-record $(FLOW_DIR)/synth.record.json $(SYNTH_SCRIPT)
+SYNTH_UNITS = $(GATESYN) $(SYNTH_SCRIPT)
+
+# place and route; the flow scripts take OpenROAD commands only
+PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOK := $(abspath tools/pnr_hook.tcl)
+
+# equivalence of a netlist against the RTL
+EQUIV = tools/equiv.sh
+
+# simulation
+SIM = $(POPPY) sim
+SIM_VERILATE = $(POPPY) verilate
+
+export PNR_HOOK THREADS
