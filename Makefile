@@ -1,0 +1,139 @@
+# beas_rre: synthesis, floorplan and placement
+
+include tools/tools.mk
+
+TOP := beas_rre
+FLOW_DIR := build/flow
+STAGE_DIR := build/beas_rre
+VIEW_DIR := $(FLOW_DIR)/views
+
+# one file list, kept by design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# kit
+KIT := $(PDK_ROOT)/sky130A
+CELL_DIR := $(KIT)/libs.ref/sky130_fd_sc_hd
+CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
+DONT_USE_FILE := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
+TRACKS_FILE := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR := $(KIT)/libs.ref/sky130_sram_macros
+
+# run-time views of the SRAM
+SRAM_LIB := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(VIEW_DIR)/$(SRAM).lef
+
+FUNC_SDC := constraints/beas_rre_func.sdc
+SHIFT_SDC := constraints/beas_rre_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/beas_rre_common.sdc
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl flow/report.tcl
+VIEWS := $(SRAM_LIB) $(SRAM_LEF)
+
+export TOP FLOW_DIR STAGE_DIR CELL_LIB TECH_LEF CELL_LEF DONT_USE_FILE TRACKS_FILE SRAM_LIB SRAM_LEF FUNC_SDC
+
+.PHONY: all synth synth-units floorplan place picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
+all: place
+
+$(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
+	mkdir -p $@
+
+# SRAM views: the Liberty loses the 0.04 ns limit on address and mask pins, and each input pin
+# of the LEF gets a gate area, so that antenna repair sees the nets that end on the macro
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib | $(VIEW_DIR)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.tmp
+	! grep -q 'max_transition *: *0\.04' $@.tmp
+	mv $@.tmp $@
+
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef | $(VIEW_DIR)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.tmp
+	test $$(grep -c ANTENNAGATEAREA $@.tmp) -eq $$(grep -c 'DIRECTION INPUT' $@.tmp)
+	mv $@.tmp $@
+
+# synthesis
+$(FLOW_DIR)/synth.sum: FORCE $(VIEWS) | $(FLOW_DIR)
+	@flow/stamp.sh $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(VIEWS) $(CELL_LIB) -- $(RTL_FILES)
+
+$(STAGE_DIR)/1_synth.v: $(FLOW_DIR)/synth.sum | $(STAGE_DIR)
+	rm -f $(FLOW_DIR)/synth.record.json
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_CELL_LIB=$(CELL_LIB) SYNTH_MACRO_LIB=$(SRAM_LIB) \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEF=$(SRAM_LEF) \
+	SYNTH_DONT_USE_FILE=$(DONT_USE_FILE) SYNTH_NETLIST=$@ \
+	SYNTH_REFERENCE=$(FLOW_DIR)/equiv/in/reference.v SYNTH_STAGES_DIR=$(FLOW_DIR)/equiv/in/stages \
+	SYNTH_REPORT_DIR=$(FLOW_DIR)/synth \
+	$(SYNTH) > $(FLOW_DIR)/synth.log 2>&1 || { tail -30 $(FLOW_DIR)/synth.log; exit 1; }
+	python3 flow/count_cells.py $@ $(CELL_LIB) $(SRAM_LIB) > $(FLOW_DIR)/synth/units.txt
+	cat $(FLOW_DIR)/synth/units.txt
+
+synth: $(STAGE_DIR)/1_synth.v
+
+# cells by unit, from a build that keeps the modules
+synth-units: $(FLOW_DIR)/synth_units/units.txt
+$(FLOW_DIR)/synth_units/units.txt: $(FLOW_DIR)/synth.sum
+	mkdir -p $(FLOW_DIR)/synth_units
+	SYNTH_KEEP_MODULES=1 SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_CELL_LIB=$(CELL_LIB) SYNTH_MACRO_LIB=$(SRAM_LIB) \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEF=$(SRAM_LEF) \
+	SYNTH_DONT_USE_FILE=$(DONT_USE_FILE) SYNTH_NETLIST=$(FLOW_DIR)/synth_units/netlist.v \
+	SYNTH_REFERENCE=$(FLOW_DIR)/synth_units/reference.v SYNTH_STAGES_DIR=$(FLOW_DIR)/synth_units/stages \
+	SYNTH_REPORT_DIR=$(FLOW_DIR)/synth_units \
+	$(SYNTH_UNITS) > $(FLOW_DIR)/synth_units/synth.log 2>&1 || { tail -30 $(FLOW_DIR)/synth_units/synth.log; exit 1; }
+	python3 flow/count_cells.py $(FLOW_DIR)/synth_units/netlist.v $(CELL_LIB) $(SRAM_LIB) > $@
+	cat $@
+
+# layout stages, each from the checkpoint before it
+define stage
+$(FLOW_DIR)/$(1).sum: FORCE $(2) $(VIEWS) | $(FLOW_DIR)
+	@flow/stamp.sh $$@ $(2) flow/$(3).tcl $(FLOW_COMMON) $(SDC_FILES) $(VIEWS)
+
+$(STAGE_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum | $(STAGE_DIR)
+	FLOW_IN=$(2) FLOW_OUT=$(STAGE_DIR)/$(1) \
+	$(PNR) -log $(FLOW_DIR)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,2_1_floorplan,$(STAGE_DIR)/1_synth.v,floorplan))
+$(eval $(call stage,2_2_scan,$(STAGE_DIR)/2_1_floorplan.odb,scan_swap))
+$(eval $(call stage,2_3_pdn,$(STAGE_DIR)/2_2_scan.odb,pdn))
+$(eval $(call stage,3_place,$(STAGE_DIR)/2_3_pdn.odb,place))
+
+floorplan: $(STAGE_DIR)/2_3_pdn.odb
+place: $(STAGE_DIR)/3_place.odb
+
+# picture of the latest placed stage, for the documents
+PICTURE_DEF ?= $(STAGE_DIR)/3_place.def
+picture: $(FLOW_DIR)/beas_rre_place.png
+$(FLOW_DIR)/beas_rre_place.png: $(PICTURE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PICTURE_DEF) FLOW_PNG=$@ \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# floorplan targets on the placed design, and a turned macro that the check must refuse
+check-floorplan: $(STAGE_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --lef $(TECH_LEF) $(SRAM_LEF)
+
+check-floorplan-fails: $(STAGE_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --turn-macro $(FLOW_DIR)/turned.def --def $< --settings flow/settings.tcl --lef $(TECH_LEF) $(SRAM_LEF)
+	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/turned.def --settings flow/settings.tcl --lef $(TECH_LEF) $(SRAM_LEF)
+
+# synthesis through placement, failing on open constraints, illegal macros and a broken grid
+ci-flow: $(STAGE_DIR)/3_place.odb
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_SDC=constraints/beas_rre_$$mode.sdc FLOW_IN=$< \
+	  $(PNR) -log $(FLOW_DIR)/ci_checks_$$mode.log flow/ci_checks.tcl > /dev/null 2>&1 \
+	    || { grep -E 'ci_checks|ERROR|Error' $(FLOW_DIR)/ci_checks_$$mode.log | tail -40; exit 1; }; \
+	  grep 'ci_checks:' $(FLOW_DIR)/ci_checks_$$mode.log; \
+	done
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails
+
+# equivalence with the RTL: the synthesized netlist, and the placed one with its scan chains
+equiv: $(STAGE_DIR)/1_synth.v
+	EQUIV_DIR=$(FLOW_DIR)/equiv EQUIV_NETLIST=$< EQUIV_TOP=$(TOP) EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIB)" $(EQUIV)
+
+equiv-place: $(STAGE_DIR)/3_place.odb
+	EQUIV_DIR=$(FLOW_DIR)/equiv EQUIV_NETLIST=$(STAGE_DIR)/3_place.v EQUIV_TOP=$(TOP) EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIB)" \
+	EQUIV_RTL="$(RTL_FILES)" EQUIV_SCAN=1 $(EQUIV)
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(STAGE_DIR)

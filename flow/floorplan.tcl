@@ -1,0 +1,201 @@
+# Floorplan: die, rows, tracks, macros, taps and pins
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage
+dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# core size from the cell area (flops counted as their scan twins) and the macros
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        continue
+    }
+    set twin [$db findMaster [scan_twin [$master getName]]]
+    if {$twin ne "NULL"} {
+        set master $twin
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {($cell_area + $macro_area) / $fp(utilization)}]
+set core_width [expr {sqrt($core_area * $fp(aspect))}]
+set core_height [expr {$core_width / $fp(aspect)}]
+
+# The two stacks and the corridor set a least size, which a small netlist falls back to.
+set sram [$db findMaster $kit(sram)]
+set macro_width [expr {double([$sram getWidth]) / $dbu}]
+set macro_height [expr {double([$sram getHeight]) / $dbu}]
+set stack_pitch [expr {round(($macro_height + $fp(macro_channel)) / $fp(sram_top_pitch)) * $fp(sram_top_pitch)}]
+set stack_height [expr {3 * $stack_pitch + $macro_height}]
+set least_width [expr {$fp(corridor) + 2 * ($fp(outer_channel) + $macro_width) + 200.0}]
+set least_height [expr {$stack_height + 2 * ($fp(sram_top_pitch) + 28.0)}]
+if {$core_width < $least_width} {
+    utl::warn FLW 1 "core width [format %.0f $core_width] um is below the stacks' [format %.0f $least_width] um"
+    set core_width $least_width
+}
+if {$core_height < $least_height} {
+    utl::warn FLW 2 "core height [format %.0f $core_height] um is below the stacks' [format %.0f $least_height] um"
+    set core_height $least_height
+}
+
+# snap to sites and rows
+foreach lib [$db getLibs] {
+    set site [$lib findSite $kit(site)]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_x [expr {ceil($fp(core_margin) / $site_width) * $site_width}]
+set core_y [expr {ceil($fp(core_margin) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_top [expr {$core_y + $core_height}]
+set core_right [expr {$core_x + $core_width}]
+set die_width [expr {$core_right + $core_x}]
+set die_height [expr {$core_top + $core_y}]
+
+initialize_floorplan -site $kit(site) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y $core_right $core_top]
+utl::info FLW 3 [format "core %.2f x %.2f um, cells %.0f um2 with scan flops, macros %.0f um2, utilization %.1f%%" \
+    $core_width $core_height $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# tracks, as the kit lists them
+set tracks [open $::env(TRACKS_FILE)]
+while {[gets $tracks line] >= 0} {
+    if {[llength $line] != 4} continue
+    lassign $line layer axis offset pitch
+    set track($layer,$axis) [list $offset $pitch]
+}
+close $tracks
+foreach layer {li1 met1 met2 met3 met4 met5} {
+    lassign $track($layer,X) x_offset x_pitch
+    lassign $track($layer,Y) y_offset y_pitch
+    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+set_layers
+
+# Macros: set A stands on the west side mirrored (MY), set B on the east as drawn (R0), so that
+# each port-0 control edge with clk0 faces the centre. Each top edge sits 0.8 um above a multiple
+# of 6.9 um, which sets the channels to about 60 um.
+set macros [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $macros]
+if {[llength $macros] != 8} {
+    utl::warn FLW 4 "[llength $macros] macros of $kit(sram) found, the floorplan expects 8"
+}
+set set_a {}
+set set_b {}
+foreach inst $macros {
+    if {$fp(set_a_pattern) ne ""} {
+        set in_a [string match $fp(set_a_pattern) [$inst getName]]
+    } else {
+        set in_a [expr {[llength $set_a] < [llength $macros] / 2}]
+    }
+    if {$in_a} {
+        lappend set_a $inst
+    } else {
+        lappend set_b $inst
+    }
+}
+
+set stack_bottom [expr {$core_y + ($core_height - $stack_height) / 2.0}]
+set first_top [expr {$stack_bottom + $macro_height}]
+set first_top [expr {round(($first_top - $fp(sram_top_offset)) / $fp(sram_top_pitch)) * $fp(sram_top_pitch) + $fp(sram_top_offset)}]
+set west_x [expr {$core_x + $fp(corridor) + $fp(outer_channel)}]
+set east_x [expr {$core_right - $fp(outer_channel) - $macro_width}]
+set west_x [expr {ceil($west_x / $site_width) * $site_width}]
+set east_x [expr {floor($east_x / $site_width) * $site_width}]
+
+foreach {stack x orientation} [list $set_a $west_x MY $set_b $east_x R0] {
+    set level 0
+    foreach inst $stack {
+        set y [expr {$first_top + $level * $stack_pitch - $macro_height}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        incr level
+    }
+}
+
+# Slices: their registers are held to their end of the corridor, and their logic follows.
+foreach {unit end} $fp(slices) {
+    if {$end eq "south"} {
+        set bottom $core_y
+    } else {
+        set bottom [expr {$core_top - $fp(slice_height)}]
+    }
+    set region [odb::dbRegion_create $block $unit]
+    odb::dbBox_create $region [expr {round($core_x * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round(($core_x + $fp(corridor)) * $dbu)}] [expr {round(($bottom + $fp(slice_height)) * $dbu)}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $unit]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "$unit.*" [$inst getName]]} {
+            $group addInst $inst
+            $region addInst $inst
+            incr count
+        }
+    }
+    utl::info FLW 8 "$count cells of $unit held to the $end end of the corridor"
+}
+
+# taps, with rows cut around the macros
+tapcell -distance $fp(tap_distance) -tapcell_master $kit(tap_cell) -halo_width_x 1.0 -halo_width_y 1.0
+
+# pins by group: find the ports of each group by pattern, then give the group its stretch of edge
+set ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+    lappend ports [$bterm getName]
+}
+set placed {}
+set centre_x [expr {$die_width / 2.0}]
+foreach {group edge anchor patterns} $pins(groups) {
+    set names {}
+    foreach pattern $patterns {
+        foreach name $ports {
+            if {[string match $pattern $name] && $name ni $placed} {
+                lappend names $name
+            }
+        }
+    }
+    if {![llength $names]} {
+        utl::error FLW 5 "pin group $group matches no port"
+    }
+    lappend placed {*}$names
+    set length [expr {[llength $names] * $pins(pitch) + 10.0}]
+    switch $anchor {
+        centre {
+            set begin [expr {$centre_x - $length / 2.0}]
+            set centre_end($edge) [expr {$begin + $length}]
+        }
+        west_end {
+            set begin [expr {$core_x + $pins(west_end_inset)}]
+        }
+        east_of_centre {
+            set begin [expr {$centre_end($edge) + $pins(east_gap)}]
+        }
+        middle {
+            set begin [expr {$die_height / 2.0 - $length / 2.0}]
+        }
+    }
+    set end [expr {$begin + $length}]
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $begin $end]
+    utl::info FLW 6 [format "pins %-10s %3d on %s %.1f-%.1f um" $group [llength $names] $edge $begin $end]
+}
+set left_over [lmap name $ports {expr {$name in $placed ? [continue] : $name}}]
+if {[llength $left_over]} {
+    utl::error FLW 7 "ports in no pin group: $left_over"
+}
+place_pins -hor_layers $pins(layer_horizontal) -ver_layers $pins(layer_vertical)
+
+save_stage

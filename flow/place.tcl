@@ -1,0 +1,34 @@
+# Placement: a first global placement, scan chains by location, repair, detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+load_stage
+dont_use_cells
+
+global_placement -skip_io -density $place(density) -pad_left $place(pad_left) -pad_right $place(pad_right) \
+    -random_seed $place(seed)
+
+stitch_chains
+
+# port buffers, then slew, load and fan-out repair; scan_en gets its buffer tree here
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# a second, timing-driven pass lets the new buffers and the chains settle
+global_placement -skip_io -incremental -timing_driven -density $place(density) \
+    -pad_left $place(pad_left) -pad_right $place(pad_right) -random_seed $place(seed)
+estimate_parasitics -placement
+repair_design
+
+# conb_1 beside some cells breaks npc.2 in the kit's rules
+set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report.tcl]
+report_stage place
+
+write_verilog $::env(FLOW_OUT).v
+save_stage

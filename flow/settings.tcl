@@ -1,0 +1,68 @@
+# beas_rre layout settings, by stage of the flow
+
+# kit
+set kit(site) unithd
+set kit(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
+set kit(tie_cell) sky130_fd_sc_hd__conb_1
+set kit(sram) sky130_sram_2kbyte_1rw1r_32x512_8
+
+# routing: signals on met1 to met4, met5 carries power only
+set route(signal_bottom) met1
+set route(signal_top) met4
+set route(clock_bottom) met3
+set route(clock_top) met4
+set route(power_top) met5
+
+# floorplan
+set fp(utilization) 0.45
+set fp(aspect) 1.4
+set fp(core_margin) 10.0
+set fp(corridor) 150.0
+set fp(outer_channel) 30.0
+set fp(macro_channel) 60.0
+# SRAM top edges 0.8 um above a multiple of 6.9 um routed well on this kit
+set fp(sram_top_pitch) 6.9
+set fp(sram_top_offset) 0.8
+set fp(tap_distance) 14
+# the pass-through slices stay at the south and north ends of the corridor
+set fp(slice_height) 300.0
+set fp(slices) {u_slice_in south u_slice_out north}
+# Macros of set A, by instance name. Left empty, the first half of the macros in natural name
+# order are set A, which holds while the store names its set before its bank.
+set fp(set_a_pattern) ""
+
+# pins: ports by pattern, edge and place on that edge
+set pins(layer_vertical) met2
+set pins(layer_horizontal) met3
+set pins(pitch) 0.92
+set pins(groups) {
+    cir       bottom centre          {s_cir_* clk_rx rst_rx_n}
+    raw_entry bottom west_end        {s_raw_*}
+    raw_exit  top    west_end        {m_raw_*}
+    core      top    centre          {m_res_* s_axil_* irq clk_core clk_cfg rst_core_n rst_cfg_n}
+    test      top    east_of_centre  {scan_in* scan_out* scan_en test_mode}
+    fab       left   middle          {clk_fab rst_fab_n}
+}
+# place of each group: west_end starts this far in from the west end of the edge
+set pins(west_end_inset) 20.0
+# and east_of_centre this far east of the centre group's east end
+set pins(east_gap) 40.0
+
+# power grid
+set pdn(power_net) vccd1
+set pdn(ground_net) vssd1
+set pdn(rail_width) 0.48
+set pdn(met4_width) 1.6
+set pdn(met4_pitch) 56.0
+set pdn(met4_offset) 14.0
+set pdn(met5_width) 3.2
+set pdn(met5_pitch) 60.0
+set pdn(met5_offset) 20.0
+
+# placement
+set place(density) 0.60
+set place(pad_left) 0
+set place(pad_right) 0
+set place(seed) 1
+# scan chains: clk_core flops share out over chains 0 to 4
+set scan(chains) {clk_core {0 1 2 3 4} clk_cfg {5} clk_rx {6} clk_fab {7}}
