@@ -105,17 +105,17 @@ place: $(STAGE_DIR)/3_place.odb
 # picture of the latest placed stage, for the documents
 PICTURE_DEF ?= $(STAGE_DIR)/3_place.def
 picture: $(FLOW_DIR)/beas_rre_place.png
-$(FLOW_DIR)/beas_rre_place.png: $(PICTURE_DEF) flow/picture.tcl
+$(FLOW_DIR)/beas_rre_place.png: $(STAGE_DIR)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PICTURE_DEF) FLOW_PNG=$@ \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 # floorplan targets on the placed design, and a turned macro that the check must refuse
-check-floorplan: $(STAGE_DIR)/3_place.def
-	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --lef $(TECH_LEF) $(SRAM_LEF)
+check-floorplan: $(STAGE_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
 
-check-floorplan-fails: $(STAGE_DIR)/3_place.def
-	python3 scripts/check_floorplan.py --turn-macro $(FLOW_DIR)/turned.def --def $< --settings flow/settings.tcl --lef $(TECH_LEF) $(SRAM_LEF)
-	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/turned.def --settings flow/settings.tcl --lef $(TECH_LEF) $(SRAM_LEF)
+check-floorplan-fails: $(STAGE_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --turn-macro $(FLOW_DIR)/turned.def --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
+	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/turned.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
 
 # synthesis through placement, failing on open constraints, illegal macros and a broken grid
 ci-flow: $(STAGE_DIR)/3_place.odb

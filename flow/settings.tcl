@@ -44,7 +44,7 @@ set pins(groups) {
     fab       left   middle          {clk_fab rst_fab_n}
 }
 # place of each group: west_end starts this far in from the west end of the edge
-set pins(west_end_inset) 20.0
+set pins(west_end_inset) 10.0
 # and east_of_centre this far east of the centre group's east end
 set pins(east_gap) 40.0
 
