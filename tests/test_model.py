@@ -1,0 +1,336 @@
+"""Checks of the reference model against hand-worked examples and of the committed cases.
+
+Runs under pytest or as a plain script.
+"""
+
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import rre_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+CASE_NAMES = ["workload", "review", "framing", "rst_rx", "rst_core", "rst_cfg", "rst_fab",
+              "fast", "backpressure", "config"]
+
+
+def make_config(template, guard=2, amp_shift=16, recip=26214, slot_base=0, slot_pitch=0x2000):
+    """Configuration through register writes, with the other registers at reset."""
+    registers = model.Registers()
+    padded = list(template) + [(0, 0)] * (model.TEMPLATE_TAPS - len(template))
+    for k, (i, q) in enumerate(padded):
+        registers.write(model.TEMPLATE0 + 4 * k, model.pack_tap(i, q))
+    registers.write(model.GUARD, guard)
+    registers.write(model.SCALE, amp_shift << 16 | recip)
+    registers.write(model.SLOT_BASE, slot_base)
+    registers.write(model.SLOT_PITCH, slot_pitch)
+    registers.write(model.CTRL, 0x3)
+    return registers.config()
+
+
+def empty_round():
+    return [(0, 0)] * model.TAPS
+
+
+# Most examples use the two-tap template T0 = 8,192 and T1 = 16,384 (I only),
+# so E_T = 2^26 + 2^28 and RECIP = round(2^43 / E_T) = 26,214 with AMP_SHIFT 16.
+TWO_TAPS = [(8192, 0), (16384, 0)]
+
+
+# arithmetic
+
+def test_magnitude():
+    # 2,048,000 + 614,400 / 2 = 2,355,200 = 1,150 * 2,048
+    assert model.magnitude(2048 * 1000, -2048 * 300) == 1150
+    assert model.magnitude(-4095, 1) == 1
+    assert model.magnitude(-3 * 2048, -5 * 2048) == 6
+
+
+def test_saturation():
+    assert model.sat16(-30000 - 5000) == -32768
+    assert model.sat16(40000) == 32767
+    assert model.sat16(-32768) == -32768
+
+
+def test_template_clamp():
+    registers = model.Registers()
+    registers.write(model.TEMPLATE0, 0x80008000)
+    registers.write(model.TEMPLATE0 + 28, 0x7FFF8001)
+    registers.write(model.CTRL, 0x3)
+    template = registers.config().template
+    assert template[0] == (-32767, -32767)
+    assert template[7] == (-32767, 32767)
+
+
+def test_commit():
+    registers = model.Registers()
+    registers.write(model.DETECT_THR, 0x12345678)
+    assert registers.config().detect_thr == 0x1000
+    assert not registers.config().enable
+    registers.write(model.CTRL, 0x3)
+    assert registers.config().detect_thr == 0x345678
+    assert registers.config().enable
+    registers.write(model.GUARD, 7)
+    assert registers.config().guard == 2
+
+
+def test_record_fields():
+    record = model.Record(time=0x89ABCDEF, peak=0x123456, round_number=0x13, slot=15,
+                          responder=2, further=True, edge_clipped=True)
+    assert record.pack() == 0x0EF3123489ABCDEF
+
+
+# one slot, worked by hand
+
+def test_single_responder():
+    # r[20] = 8,192: c(19) = T1 r[20] = 2^27 and c(20) = T0 r[20] = 2^26, so
+    # m(19) = 65,536 and m(20) = 32,768. Te = 32,768, the walk stops at lag 18
+    # (m = 0), E = 19 and q = 64 * 32,768 / 65,536 = 32, time = 64 * 18 + 32.
+    cir = empty_round()
+    cir[20] = (8192, 0)
+    result = model.process_round(cir, make_config(TWO_TAPS))
+    slot = result.slots[0]
+    assert slot.peak_lags == [19]
+    assert [record.pack() for record in slot.records] == [(65536 >> 8) << 32 | 1184]
+
+    # sI = 2^27 >> 16 = 2,048, aI = 2,048 * 26,214 >> 15 = 1,638, so
+    # d = (3,276, 6,552) on taps 19 and 20. Pass 2 then sees m(18) = 26,208,
+    # m(19) = 16 and m(20) = 6,560, all within the guard of lag 19.
+    assert result.residual[19] == (-3276, 0)
+    assert result.residual[20] == (1640, 0)
+    assert slot.passes == 2
+    assert slot.pass_results[1].peak == 0
+    assert result.passes == 2 + 15
+
+
+def test_guard_zero_finds_the_residual():
+    # Without the guard, pass 2 takes lag 18 (P = 26,208, Te = 13,104, E = 18,
+    # q = 32), so record 0 gets the further flag.
+    cir = empty_round()
+    cir[20] = (8192, 0)
+    slot = model.process_round(cir, make_config(TWO_TAPS, guard=0)).slots[0]
+    assert slot.peak_lags[:2] == [19, 18]
+    assert slot.records[0].further
+    assert slot.records[1].time == 64 * 17 + 32
+    assert slot.records[1].peak == 26208
+
+
+def test_edge_clipped_at_lag_zero():
+    # A responder at lag 0 of slot 3, with a slot base that wraps past 2^32.
+    cir = empty_round()
+    cir[3 * 128] = (0, -8192)
+    config = make_config([(16384, 0)], slot_base=0xFFFFC000)
+    slot = model.process_round(cir, config).slots[3]
+    record = slot.records[0]
+    assert record.edge_clipped
+    assert record.time == (0xFFFFC000 + 3 * 0x2000) & 0xFFFFFFFF == 0x2000
+
+
+def test_edge_walk_depth():
+    # A single-tap template gives m(L) = 8 |r[L]|. A ramp of 4,000 + 100 (L - 30)
+    # up to a peak of 8,000 at lag 50 stays above Te = 32,000 down to lag 34,
+    # which is the peak less 16, so the edge is clipped there.
+    cir = empty_round()
+    for lag in range(30, 50):
+        cir[lag] = (4000 + 100 * (lag - 30), 0)
+    cir[50] = (8000, 0)
+    config = make_config([(16384, 0)])
+    record = model.process_round(cir, config).slots[0].records[0]
+    assert record.edge_clipped
+    assert record.time == 64 * 34
+
+    # With lag 34 at 3,000 (m = 24,000) the walk stops there: E = 35,
+    # q = 64 * 8,000 / 12,000 = 42.
+    cir[34] = (3000, 0)
+    record = model.process_round(cir, config).slots[0].records[0]
+    assert not record.edge_clipped
+    assert record.time == 64 * 34 + 42
+
+
+def test_next_slot_taps_are_corrected():
+    # r[128] = 8,192 peaks at lag 127 of slot 0 (m(127) = 65,536 against
+    # m(128) = 32,768). Pass 2 writes taps 127 and 128 back as -3,276 and 1,640.
+    # Slot 1 then sees 1,640 at lag 0 (m = 6,560, a clipped record), and its
+    # own pass 2 corrects taps 128 and 129 by aI = 205 * 26,214 >> 15 = 163,
+    # that is d = (326, 652).
+    cir = empty_round()
+    cir[128] = (8192, 0)
+    result = model.process_round(cir, make_config(TWO_TAPS))
+    assert result.slots[0].peak_lags == [127]
+    assert result.slots[0].records[0].time == 64 * 126 + 32
+    slot = result.slots[1]
+    assert slot.peak_lags == [0]
+    assert slot.records[0].edge_clipped
+    assert slot.records[0].peak == 6560
+    assert slot.records[0].time == 0x2000
+    assert result.residual[127:130] == [(-3276, 0), (1314, 0), (-652, 0)]
+
+
+def test_last_slot_reads_zeros():
+    # Tap 2,047 meets T7 at lag 120 only, and slot 0's first taps never appear
+    # in slot 15.
+    cir = empty_round()
+    cir[0] = (20000, 0)
+    cir[2047] = (8192, 0)
+    template = [(0, 0)] * 7 + [(16384, 0)]
+    result = model.process_round(cir, make_config(template))
+    assert result.slots[15].peak_lags == [120]
+    assert result.slots[15].passes == 2
+
+
+def test_exact_cancellation():
+    # T = (16,384, -16,384) against r[40] = -30,000 and r[41] = 30,000:
+    # c(40) = -983,040,000, sI = -15,000, and with the right RECIP of 16,384
+    # aI = -7,500 and d = (-30,000, 30,000), so both taps cancel.
+    template = [(16384, 0), (-16384, 0)]
+    cir = empty_round()
+    cir[40] = (-30000, 0)
+    cir[41] = (30000, 0)
+    result = model.process_round(cir, make_config(template, recip=16384))
+    assert result.slots[0].peak_lags == [40]
+    assert result.residual[40:42] == [(0, 0), (0, 0)]
+
+    # Twice that RECIP gives d = (-60,000, 60,000), saturated to
+    # (-32,768, 32,767), and the taps come out as 2,768 and -2,767.
+    result = model.process_round(cir, make_config(template, recip=32768))
+    assert result.residual[40:42] == [(2768, 0), (-2767, 0)]
+    assert result.slots[0].saturations == {"correction": 2}
+
+
+def test_saturating_residual():
+    # T = (4,096, 16,384), r[40] = -25,000 and r[41] = 32,767: lag 40 wins with
+    # c = 434,454,528, sI = 6,629, and an overlarge RECIP of 65,535 gives
+    # aI = 13,257 and d = (13,257, 53,028 -> 32,767). Tap 40 becomes
+    # -25,000 - 13,257 = -38,257, which saturates to -32,768 instead of
+    # wrapping to 27,279.
+    template = [(4096, 0), (16384, 0)]
+    cir = empty_round()
+    cir[40] = (-25000, 0)
+    cir[41] = (32767, 0)
+    result = model.process_round(cir, make_config(template, recip=65535))
+    slot = result.slots[0]
+    assert slot.peak_lags == [40]
+    assert slot.pass_results[0].peak == 212136
+    assert result.residual[40:42] == [(-32768, 0), (0, 0)]
+    assert slot.saturations == {"correction": 1, "residual": 1}
+
+
+# framing
+
+def feed(ingest, count, last_at=None, first_value=0):
+    rounds = []
+    for tap in range(count):
+        cir = ingest.push(first_value + tap, tap == last_at)
+        if cir is not None:
+            rounds.append(cir)
+    return rounds
+
+
+def test_framing():
+    ingest = model.Ingest()
+    assert feed(ingest, 1000, last_at=999) == []
+    assert ingest.dropped == 1
+
+    # tap 2,047 without tlast, then five taps discarded up to the tlast
+    assert feed(ingest, 2048) == []
+    assert ingest.dropped == 2
+    assert feed(ingest, 5, last_at=4) == []
+    assert ingest.dropped == 2
+
+    assert feed(ingest, 1, last_at=0) == []
+    assert ingest.dropped == 3
+
+    rounds = feed(ingest, 2048, last_at=2047, first_value=7)
+    assert len(rounds) == 1 and rounds[0][0] == (7, 0)
+    assert ingest.dropped == 3
+
+
+def test_resets():
+    ingest = model.Ingest()
+    feed(ingest, 10)
+    ingest.reset(counted=True)
+    assert ingest.dropped == 1
+    ingest.reset(counted=True)
+    assert ingest.dropped == 1
+    feed(ingest, 10)
+    ingest.reset(counted=False)
+    assert ingest.dropped == 0
+
+
+def test_drop_count_stops():
+    ingest = model.Ingest()
+    for _ in range(65540):
+        ingest.push(0, True)
+    assert ingest.dropped == 65535
+
+
+def test_core_reset_in_stream():
+    # Round 0 is taken and lost, round 1 is cut at tap 100, its tail drops,
+    # and round 2 becomes round 0.
+    cir = empty_round()
+    cir[20] = (8192, 0)
+    words = [(model.pack_tap(i, q), int(tap == 2047)) for tap, (i, q) in enumerate(cir)] * 3
+    config = make_config(TWO_TAPS)
+    result = model.run_stream([config], words, model.RESET_CORE, 2048 + 100)
+    assert result.dropped == 1
+    assert result.finished == 1
+    assert result.first_exact == 1
+    assert [model.unpack_record(word)["round"] for word in result.records] == [0, 0]
+
+    result = model.run_stream([config], words, model.RESET_RX, 2048 + 100)
+    assert result.dropped == 2
+    assert result.finished == 2
+    assert [model.unpack_record(word)["round"] for word in result.records] == [0, 1]
+
+
+# committed cases
+
+def test_cases_match_model():
+    for name in CASE_NAMES:
+        assert model.check_case(CASES / name) == [], name
+
+
+def test_cases_are_generated():
+    with tempfile.TemporaryDirectory() as folder:
+        subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", folder],
+                       check=True, stdout=subprocess.DEVNULL)
+        for path in sorted(Path(folder).rglob("*")):
+            if path.is_file():
+                committed = CASES / path.relative_to(folder)
+                assert committed.exists(), committed
+                assert committed.read_bytes() == path.read_bytes(), committed
+
+
+def test_check_fails_on_a_changed_record():
+    with tempfile.TemporaryDirectory() as folder:
+        copy = Path(folder) / "workload"
+        shutil.copytree(CASES / "workload", copy)
+        lines = (copy / "expect.hex").read_text().splitlines()
+        lines[5] = f"{int(lines[5], 16) ^ 1:016x}"
+        (copy / "expect.hex").write_text("\n".join(lines) + "\n")
+        assert model.check_case(copy) != []
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items()
+             if name.startswith("test_") and callable(function)]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:  # a crash fails too
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+        else:
+            print(f"ok   {name}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
