@@ -73,5 +73,5 @@ foreach {from to} {clk_rx clk_core clk_core clk_rx} {
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
 
-# clk_fab clocks the two pass-through slices only and meets no other domain.
-set_clock_groups -asynchronous -group [get_clocks clk_fab] -group [get_clocks {clk_core clk_cfg clk_rx}]
+# clk_fab clocks the two pass-through slices only and meets no other domain, so it has no
+# exception (a clock group would match no path).
