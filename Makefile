@@ -10,7 +10,10 @@ VIEW_DIR := $(FLOW_DIR)/views
 # one file list, kept by design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# kit
+# kit and open tools, where this machine keeps them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 KIT := $(PDK_ROOT)/sky130A
 CELL_DIR := $(KIT)/libs.ref/sky130_fd_sc_hd
 CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -34,7 +37,7 @@ VIEWS := $(SRAM_LIB) $(SRAM_LEF)
 
 export TOP FLOW_DIR STAGE_DIR CELL_LIB TECH_LEF CELL_LEF DONT_USE_FILE TRACKS_FILE SRAM_LIB SRAM_LEF FUNC_SDC
 
-.PHONY: all synth synth-units floorplan place picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all ci synth synth-units floorplan place picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
 all: place
 
 $(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
@@ -116,6 +119,8 @@ check-floorplan: $(STAGE_DIR)/3_place.odb
 check-floorplan-fails: $(STAGE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --turn-macro $(FLOW_DIR)/turned.def --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
 	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/turned.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
+
+ci: ci-flow
 
 # synthesis through placement, failing on open constraints, illegal macros and a broken grid
 ci-flow: $(STAGE_DIR)/3_place.odb
