@@ -1,0 +1,185 @@
+beas-rre design review
+======================
+
+The plan was reviewed before design work by engineers who had only the
+requirements and the plan, each working concrete cases through it. A second
+reading of the plan added the cases S1 to S5. Every row below was checked
+against the plan and the kit's data, and the plan was changed where the
+"fix" column says so. The last column names the test or run that covers the
+row; where that test does not exist yet, the README lists it as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two opposite-phase responders overlap. A tap of I = -30,000 corrected
+       by +5,000 gives -35,000, which wraps to +30,536 and makes a phantom peak.
+     - serious
+     - The corrected residual and each correction entry saturate to 16 bits,
+       and template parts are limited to +/-32,767.
+     - Bench run ``review``: a slot with full-scale overlapping responders,
+       compared with the model bit for bit.
+   * - R2
+     - ``rst_rx_n`` pulses at tap 1,000 while the radio goes on. Counting
+       2,048 taps shifts every later round, and ending on tlast processes a
+       short round with stale data in its last slots.
+     - serious
+     - A round is accepted only when tlast comes with tap 2,047. An early
+       tlast drops and counts the round. Tap 2,047 without tlast drops it
+       and discards through the next tlast.
+     - Bench runs ``rst_rx``, ``rst_core`` and ``framing``, each followed by
+       good rounds whose records must match the model.
+   * - R3
+     - Shadows on ``clk_cfg`` reset with ``rst_cfg_n``, so a configuration
+       reset in slot 5 zeroes the template for slots 5 to 15.
+     - serious
+     - Shadows live in ``clk_core``, reset only by ``rst_core_n``, loaded at
+       the take.
+     - Bench run ``rst_cfg``: the round in progress gives all its records.
+   * - R4
+     - Firmware writes half the template, a round is taken, then the rest.
+       That round runs on a mixed template.
+     - serious
+     - Staging registers and a commit bit. A take copies only the committed
+       set. A commit and a take on one edge give the take the older set.
+     - Bench run ``regs``: a template update across a take, and a commit in
+       the take cycle.
+   * - R5
+     - A lag history pushed by whole groups and never cleared freezes lags of
+       the previous pass, so edges come out early and depend on ``LANES``.
+     - serious
+     - History cleared each pass, snapshot of the 17 lags ending at the peak,
+       walk back from the peak, flag when the walk runs off the copy.
+     - Bench run ``review``: a first path 15 lags before the peak, a pass-2
+       peak near lag 0 after a pass-1 peak near lag 127, responders 12 taps
+       apart.
+   * - R6
+     - A responder at lag 124 keeps only four template taps in its slot and
+       is cancelled badly, leaving phantom responders.
+     - serious
+     - Each pass also reads and corrects the first eight taps of the next
+       slot (zeros after tap 2,047).
+     - Bench run ``review``: responders at lags 124 and 127, and at lag 127
+       of slot 15.
+   * - R7
+     - Responders three taps apart leave 13% of the first after
+       cancellation, and a later pass reports it as another tag.
+     - serious
+     - Lags within the guard distance (default 2) of a responder already
+       found in the slot are excluded from the peak (see S1).
+     - Bench run ``review``: two responders three taps apart, no duplicate
+       record.
+   * - R8
+     - Responder 3's record leaves before pass 4 knows whether a further
+       peak exists.
+     - minor
+     - Each record waits for the slot's next pass and carries a ``further``
+       flag.
+     - Bench runs ``workload`` and ``review``: slots with a fourth responder.
+   * - R9
+     - The macro's port-1 address and select pins face away from ``clk0``.
+       With a stack against the die edge, 24 pins have no routing room.
+     - serious
+     - An outer channel of at least 30 um beside each stack, counted in the
+       width.
+     - The floorplan check in CI and a routed run with no opens.
+   * - R10
+     - The SRAM address and mask pins have a 0.04 ns transition limit that no
+       sky130hd cell meets at ss, and the read data drive at most 27.6 fF.
+     - serious
+     - A run-time Liberty copy without the limit, a realistic limit in the
+       SDC, the pins listed as macro pins with that reason, and read data
+       registered beside the macro.
+     - The electrical check of a full sign-off run.
+   * - R11
+     - A ``clk_fab`` tree from the north puts slice 1 too far from the mean
+       arrival for port registers.
+     - serious
+     - ``clk_fab`` enters at the middle of the west edge and its tree is
+       balanced across both slices.
+     - The clocks check of a full sign-off run.
+   * - R12
+     - The farthest ``clk_core`` sinks are about 3 mm of route from the north
+       pins, which puts insertion at 2.4 to 4.0 ns against 3.5 ns.
+     - minor
+     - A trunk of strong clock buffers to the die centre and an insertion
+       budget per corner.
+     - The skew and insertion script after the clock tree and after routing.
+   * - R13
+     - Timing ``clk_rx`` with ``clk_core`` in shift mode adds about 100 false
+       hold buffers.
+     - minor
+     - ``clk_rx`` and ``clk_fab`` stay asynchronous in ``shift``, with the
+       same reasons as in ``func``.
+     - Shift-mode timing of a full sign-off run and the hold-buffer report.
+   * - R14
+     - Shift data drives the SRAM chip selects, so the macros read and write
+       at random during shift.
+     - minor
+     - ``rre_sram`` holds both chip selects inactive while ``scan_en`` is 1.
+     - The scan shift simulation, which shows no macro access while
+       ``scan_en`` is 1.
+   * - R15
+     - A core event sent as a toggle fires a false status bit and ``irq``
+       when ``rst_core_n`` alone resets the toggle.
+     - minor
+     - Events cross as pulses two core cycles long.
+     - Bench runs ``rst_core`` and ``rst_cfg``: no status bit or ``irq``
+       rises from a reset.
+   * - R16
+     - The unit table summed to 33,900, not the 35,000 stated.
+     - minor
+     - The table and its sum were corrected to 34,300.
+     - The cell count at first synthesis, in the runs table.
+   * - S1
+     - A strong tag half a tap after lag 40 leaves a residual at lag 41 that
+       passes 2 and 3 pick and refine inside the guard distance, so a weak tag
+       at lag 80 only sets a flag.
+     - serious
+     - Lags within the guard distance of a responder already found are
+       excluded from the peak selection, so each pass searches for a new
+       responder and refinement takes no pass.
+     - Bench run ``review``: a strong tag at lag 40.5 and a weak one at lag
+       80 both give records.
+   * - S2
+     - An empty slot before a tag at lag 0 of the next slot reports a phantom
+       at lag 127 and damages the real tag by cancelling it.
+     - serious
+     - Lag 128 is also computed, and a lag is a peak candidate only when its
+       magnitude exceeds that of the next lag, so a rise towards lag 128 never
+       wins. The extra group is charged to the pass.
+     - Bench run ``review``: an empty slot followed by a tag at lag 0.
+   * - S3
+     - With staging and shadows only, a second update started after a commit
+       leaves the last committed set stored nowhere.
+     - serious
+     - A committed bank in ``clk_cfg`` is loaded from staging by the commit,
+       and the take copies only that bank.
+     - Bench run ``regs``: commit B, start writing C, take a round; the round
+       runs on B.
+   * - S4
+     - An asynchronous reset of one domain clears flops that the other of
+       ``clk_core`` and ``clk_cfg`` samples inside its setup and hold window,
+       so a take can copy mixed or metastable values. The same holds for a
+       FIFO pointer cleared while the other side samples it.
+     - serious
+     - Flops sampled across the ``clk_core``/``clk_cfg`` boundary reset
+       synchronously from a reset copy synchronized on both edges, and the
+       committed data have no reset. Each CIR FIFO side is reset at once by
+       either raw reset.
+     - Not visible in RTL simulation. Covered by construction and by the
+       crossings check of a full sign-off run; the reset-domain behaviour is
+       listed as open until that run.
+   * - S5
+     - A tag at lag 0 reads the cleared history before lag 0 as zero, stops
+       the edge walk there and gets a time 0.72 taps late, without a flag.
+     - serious
+     - Lags before 0 do not exist; a walk that reaches lag 0 above the edge
+       threshold takes lag 0 as the edge and flags the record.
+     - Bench run ``review``: a tag at lag 0 with ``edge_clipped`` set.
