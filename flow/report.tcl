@@ -1,21 +1,27 @@
 # Timing and size of a stage, to build/flow/reports/STAGE
 
-# worst and total negative slack of one path group, from its failing endpoints
+# worst slack of one path group, and the total and count of its failing endpoints
 proc group_slack {group delay} {
-    with_output_to_variable text [list report_checks -path_delay $delay -path_group $group -format end \
-        -group_path_count 1000000 -slack_max 0 -digits 4]
-    set worst 0.0
+    set worst ""
     set total 0.0
     set count 0
-    foreach line [split $text "\n"] {
-        if {[llength $line] >= 4 && [string is double -strict [lindex $line end]]} {
-            set slack [lindex $line end]
-            set worst [expr {min($worst, $slack)}]
-            set total [expr {$total + $slack}]
-            incr count
+    foreach limit {{} {-slack_max 0}} {
+        with_output_to_variable text [list report_checks -path_delay $delay -path_group $group -format end \
+            -group_path_count [expr {[llength $limit] ? 1000000 : 1}] {*}$limit -digits 4]
+        foreach line [split $text "\n"] {
+            if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} continue
+            if {![llength $limit]} {
+                set worst $slack
+            } else {
+                set total [expr {$total + $slack}]
+                incr count
+            }
         }
     }
-    list $worst $total $count
+    if {$worst eq ""} {
+        return [list none 0.0 0]
+    }
+    list [format %.3f $worst] $total $count
 }
 
 proc report_stage {stage} {
@@ -38,15 +44,17 @@ proc report_stage {stage} {
     puts $summary "cells $cells"
     puts $summary [format "cell_area_um2 %.0f" $area]
     puts $summary [format "utilization_pct %.1f" [expr {100.0 * [rsz::utilization]}]]
-    puts $summary [format "setup_wns_ns %.3f" [sta::worst_slack_cmd max]]
-    puts $summary [format "setup_tns_ns %.3f" [sta::total_negative_slack_cmd max]]
-    puts $summary [format "hold_wns_ns %.3f" [sta::worst_slack_cmd min]]
-    puts $summary [format "hold_tns_ns %.3f" [sta::total_negative_slack_cmd min]]
-    foreach clock {clk_core clk_cfg clk_rx clk_fab} {
-        lassign [group_slack $clock max] worst total count
-        puts $summary [format "setup_%s wns %.3f tns %.3f failing %d" $clock $worst $total $count]
-        lassign [group_slack $clock min] worst total count
-        puts $summary [format "hold_%s wns %.3f tns %.3f failing %d" $clock $worst $total $count]
+    puts $summary [format "setup_worst_ns %.3f" [worst_slack -max]]
+    puts $summary [format "setup_tns_ns %.3f" [total_negative_slack -max]]
+    puts $summary [format "hold_worst_ns %.3f" [worst_slack -min]]
+    puts $summary [format "hold_tns_ns %.3f" [total_negative_slack -min]]
+    # path groups: one for each capturing clock, the bounded crossings and the resets
+    foreach group {clk_core clk_cfg clk_rx clk_fab {path delay} asynchronous} {
+        set label [string map {" " _} $group]
+        lassign [group_slack $group max] worst total count
+        puts $summary [format "setup_%s worst %s tns %.3f failing %d" $label $worst $total $count]
+        lassign [group_slack $group min] worst total count
+        puts $summary [format "hold_%s worst %s tns %.3f failing %d" $label $worst $total $count]
     }
     close $summary
 
