@@ -1,27 +1,24 @@
 # Timing and size of a stage, to build/flow/reports/STAGE
 
-# worst slack of one path group, and the total and count of its failing endpoints
-proc group_slack {group delay} {
-    set worst ""
-    set total 0.0
-    set count 0
-    foreach limit {{} {-slack_max 0}} {
-        with_output_to_variable text [list report_checks -path_delay $delay -path_group $group -format end \
-            -group_path_count [expr {[llength $limit] ? 1000000 : 1}] {*}$limit -digits 4]
+# by path group: the worst slack, and the total and count of the failing endpoints
+proc group_slacks {delay} {
+    set found {}
+    foreach {count limit} {1 {} 1000000 {-slack_max 0}} {
+        with_output_to_variable text [list report_checks -path_delay $delay -format end \
+            -group_path_count $count {*}$limit -digits 4]
+        set group ""
         foreach line [split $text "\n"] {
-            if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} continue
+            if {[regexp {group (.+)$} $line -> group]} continue
+            if {$group eq "" || ![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} continue
             if {![llength $limit]} {
-                set worst $slack
+                dict set found $group [list [format %.3f $slack] 0.0 0]
             } else {
-                set total [expr {$total + $slack}]
-                incr count
+                lassign [dict get $found $group] worst total failing
+                dict set found $group [list $worst [expr {$total + $slack}] [incr failing]]
             }
         }
     }
-    if {$worst eq ""} {
-        return [list none 0.0 0]
-    }
-    list [format %.3f $worst] $total $count
+    return $found
 }
 
 proc report_stage {stage} {
@@ -49,12 +46,12 @@ proc report_stage {stage} {
     puts $summary [format "hold_worst_ns %.3f" [worst_slack -min]]
     puts $summary [format "hold_tns_ns %.3f" [total_negative_slack -min]]
     # path groups: one for each capturing clock, the bounded crossings and the resets
-    foreach group {clk_core clk_cfg clk_rx clk_fab {path delay} asynchronous} {
-        set label [string map {" " _} $group]
-        lassign [group_slack $group max] worst total count
-        puts $summary [format "setup_%s worst %s tns %.3f failing %d" $label $worst $total $count]
-        lassign [group_slack $group min] worst total count
-        puts $summary [format "hold_%s worst %s tns %.3f failing %d" $label $worst $total $count]
+    foreach {check delay} {setup max hold min} {
+        dict for {group slacks} [group_slacks $delay] {
+            lassign $slacks worst total count
+            puts $summary [format "%s_%s worst %s tns %.3f failing %d" $check [string map {" " _} $group] \
+                $worst $total $count]
+        }
     }
     close $summary
 
