@@ -5,6 +5,7 @@ import argparse
 import math
 import random
 import sys
+import textwrap
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -214,15 +215,17 @@ def light_slot(rng):
     return draw_slot(rng, rng.choice((1, 2)))
 
 
-def settled_round(rng, setting, draw, tries=40):
+def settled_round(rng, setting, draw, fixed=None, tries=40):
     """Draw a round whose records name exactly the responders laid out.
 
     Slots whose records show a residual peak instead of a responder are drawn
     again with the slot after them, whose first taps reach back into them, and
-    with fresh noise for the whole round.
+    with fresh noise for the whole round. Slots in fixed are never redrawn.
     """
     config = setting.config()
+    fixed = fixed or {}
     layout = {slot: draw(rng) for slot in range(model.SLOTS)}
+    layout.update(fixed)
     for _ in range(tries):
         cir = synthesize(layout, rng)
         result = model.process_round(cir, config)
@@ -231,15 +234,18 @@ def settled_round(rng, setting, draw, tries=40):
         if not failing:
             return cir
         for slot in failing:
-            layout[slot] = draw(rng)
-            if slot + 1 < model.SLOTS:
-                layout[slot + 1] = draw(rng)
+            for redrawn in (slot, slot + 1):
+                if redrawn < model.SLOTS and redrawn not in fixed:
+                    layout[redrawn] = draw(rng)
     raise CaseError("no settled round after {} draws".format(tries))
 
 
 # settings
 
 def standard_setting():
+    # Noise of 30 a part gives m of about 600 rms and 1,700 at most over a round,
+    # far below both thresholds. The weakest responder drawn (0.15) peaks near
+    # 55,000.
     return Setting(SIGNAL_PULSE, detect_thr=24000, noise_thr=8000, slot_base=0x00030D40)
 
 
@@ -250,9 +256,17 @@ def review_setting():
 
 
 def full_scale_setting():
-    # The peak taps' I parts are written as -32,768 and stored as -32,767.
+    # The peak taps' I parts are written as -32,768 and stored as -32,767. The
+    # thresholds here and below scale with the template.
     return Setting(pulse_for_part(32768, 200), detect_thr=45000, noise_thr=15000,
                    edge_frac=0x70, guard=3, slot_base=0x12345678, slot_pitch=0x2100)
+
+
+def peak_time_setting():
+    # NOISE_THR above every peak makes Te = P, so hi = Te and the quotient is 64,
+    # which the clamp takes to 63.
+    return Setting(SIGNAL_PULSE, detect_thr=24000, noise_thr=0xFFFFFF, edge_frac=0x20,
+                   guard=4, slot_base=0x00C35000, slot_pitch=0x2080)
 
 
 def small_template_setting():
@@ -267,7 +281,12 @@ class ReviewSlot:
     slot: int
     responders: list
     text: str
-    check: object = None
+    check: object
+    finding: str = ""
+
+    def note(self, round_number):
+        finding = f" ({self.finding})" if self.finding else ""
+        return f"Round {round_number}, slot {self.slot}{finding}. {self.text}."
 
 
 def cluster(first, peak, spacing=2, amplitude=0.35):
@@ -326,6 +345,12 @@ def check_tie(slot, config):
     require(slot.peak_lags[:2] == [30, 90], f"peak lags {slot.peak_lags}")
 
 
+def check_adjacent_tie(slot, config):
+    magnitudes = slot.pass_results[0].magnitudes
+    require(magnitudes[60] == magnitudes[61], f"m(60) {magnitudes[60]}, m(61) {magnitudes[61]}")
+    require(slot.peak_lags == [61], f"peak lags {slot.peak_lags}")
+
+
 def check_stop_above_zero(slot, config):
     record = slot.records[0]
     require(not record.edge_clipped and edge_lag(record, config) == 1,
@@ -336,121 +361,123 @@ R = Responder
 
 REVIEW_ROUND_0 = [
     ReviewSlot(0, [R(50, 1.0, 0), R(53, 0.7, 60), R(3, 0.8, 200)],
-               "R7: responders at lags 50 and 53, one more at lag 3 whose taps a wrong "
-               "slot 15 read would see",
-               check_records([50, 3, 53])),
+               "Responders at lags 50 and 53, and one at lag 3 whose taps a slot 15 "
+               "that wrapped round would see",
+               check_records([50, 3, 53]), "R7"),
     ReviewSlot(1, [R(60, 2.5, 0), R(62, 2.5, 180)],
-               "R1: two full-scale responders of opposite phase two lags apart, clipped by "
-               "the radio, saturating sI and the corrected residual",
-               check_saturates("amplitude_shift", "residual")),
+               "Two full-scale responders of opposite phase two lags apart, clipped by "
+               "the radio, saturating sI and a corrected tap",
+               check_saturates("amplitude_shift", "residual"), "R1"),
     ReviewSlot(2, cluster(55, 70),
-               "R5: a dense cluster whose first path is 15 lags before the peak at 70, "
-               "so the edge is at lag 55 and not clipped",
-               check_edge(0, 55, False)),
+               "A dense cluster whose first path is 15 lags before the peak at 70, so "
+               "the edge is at lag 55 and not clipped",
+               check_edge(0, 55, False), "R5"),
     ReviewSlot(3, [R(126, 1.2, 40), R(2, 0.5, 300)],
-               "R5: pass 1 peaks at lag 126 and pass 2 at lag 2",
-               check_records([126, 2])),
+               "Pass 1 peaks at lag 126 and pass 2 at lag 2",
+               check_records([126, 2]), "R5"),
     ReviewSlot(4, [R(30, 0.45, 0), R(42, 1.1, 100)],
-               "R5: two responders 12 taps apart, the weaker one first",
-               check_all(check_records([42, 30]), check_edge(0, 41, False))),
+               "Two responders 12 taps apart, the weaker one first",
+               check_all(check_records([42, 30]), check_edge(0, 41, False)), "R5"),
     ReviewSlot(5, [],
-               "empty, and slot 6 has a responder at lag 0, which peaks at lag 128 here "
-               "and must give no record",
+               "Empty, while slot 6 has a responder at lag 0 whose correlation peaks at "
+               "lag 128 here. Its sidelobe at lag 125 stays below DETECT_THR, so the slot "
+               "gives no record",
                check_records([])),
     ReviewSlot(6, [R(0, 0.3, 10), R(70, 0.6, 250)],
-               "a responder at lag 0, whose edge is clipped at lag 0, and one at lag 70",
+               "A responder at lag 0, whose edge is clipped at lag 0, and one at lag 70",
                check_all(check_records([70, 0]), check_edge(1, 0, True))),
     ReviewSlot(7, [R(124, 0.9, 0), R(127, 0.6, 130)],
-               "R6: responders at lags 124 and 127, cancelled into the first taps of slot 8",
-               check_records([124, 127])),
+               "Responders at lags 124 and 127, cancelled into the first taps of slot 8",
+               check_records([124, 127]), "R6"),
     ReviewSlot(8, [R(40, 0.5, 70)],
-               "one responder after the taps that slot 7 corrected",
+               "One responder after the taps that slot 7 corrected",
                check_records([40])),
     ReviewSlot(9, [R(40.5, 1.5, 20), R(80, 0.2, 200)],
-               "a strong tag half a tap after lag 40 and a weak one at lag 80, both "
-               "recorded",
-               lambda slot, config: require(
-                   slot.peak_lags[0] in (40, 41) and 80 in slot.peak_lags,
-                   f"peak lags {slot.peak_lags}")),
+               "A strong tag half a tap after lag 40 and a weak one at lag 80, both "
+               "recorded. What is left of the strong one is found at lag 45 in pass 3",
+               check_records([41, 80, 45])),
     ReviewSlot(10, [],
-               "empty",
+               "Empty",
                check_records([])),
     ReviewSlot(11, [R(10, 1.2, 0), R(30, 0.9, 100), R(55, 0.7, 200), R(80, 0.5, 300),
                     R(105, 0.35, 45)],
-               "five responders: three records and the further flag on the third",
-               check_records([10, 30, 55], further=[True, True, True])),
+               "Five responders, which give three records and the further flag on the "
+               "third",
+               check_records([10, 30, 55], further=[True, True, True]), "R8"),
     ReviewSlot(12, cluster(50, 66),
-               "a dense cluster whose first path is 16 lags before the peak, so the walk "
+               "A dense cluster whose first path is 16 lags before the peak, so the walk "
                "ends above the threshold and the edge is clipped at the peak less 16",
                check_edge(0, 50, True)),
     ReviewSlot(13, [R(1, 0.9, 330)],
-               "a responder at lag 1 whose rise starts before lag 0, clipped at lag 0",
+               "A responder at lag 1 whose rise starts before lag 0, clipped at lag 0",
                check_edge(0, 0, True)),
     ReviewSlot(14, [R(30, 0.8, 15), R(90, 0.8, 15)],
-               "two equal responders without noise, an exact tie that lag 30 wins",
+               "Two equal responders without noise, an exact tie that lag 30 wins",
                check_tie),
     ReviewSlot(15, [R(60, 0.7, 80), R(122, 1.0, 0), R(127, 1.7, 0)],
-               "R6: responders at lags 122 and 127 of the last slot, whose taps past "
-               "2,047 read as zero",
-               lambda slot, config: require(slot.peak_lags[:2] == [122, 60],
-                                            f"peak lags {slot.peak_lags}")),
+               "Responders at lags 60, 122 and 127 of the last slot, where taps past "
+               "2,047 read as zero. Only the first tap of the one at lag 127 lies in the "
+               "CIR, so it gives no record",
+               check_records([122, 60]), "R6"),
 ]
 
 REVIEW_ROUND_1 = [
     ReviewSlot(0, [R(50, 0.6, 0), R(53, 1.0, 90)],
-               "R7 again with the stronger responder second",
-               check_records([53, 50])),
+               "Responders at lags 50 and 53, the stronger one second",
+               check_records([53, 50]), "R7"),
     ReviewSlot(1, [R(40, 1.0, 0), R(42, 0.5, 45), R(90, 0.6, 120)],
-               "a responder two lags after a stronger one, inside the guard, so lag 42 "
+               "A responder two lags after a stronger one, inside the guard, so lag 42 "
                "is never a candidate and what is left of it is found at lag 43",
                check_records([40, 90, 43])),
     ReviewSlot(2, [R(127, 1.0, 200)],
-               "a responder at lag 127, whose cancellation writes back the first taps "
+               "A responder at lag 127, whose cancellation writes back the first taps "
                "of slot 3",
-               check_records([127])),
+               check_records([127]), "R6"),
     ReviewSlot(3, [R(20, 0.6, 0)],
-               "one responder at lag 20, with nothing left of the pulse that slot 2 "
+               "One responder at lag 20, with nothing left of the pulse that slot 2 "
                "cancelled",
                check_records([20])),
     ReviewSlot(4, [R(127, 1.0, 0), R(0, 0.3, 90)],
-               "pass 1 peaks at lag 127 and pass 2 at lag 0, whose edge is clipped",
-               check_records([127, 0], clipped=[False, True])),
+               "Pass 1 peaks at lag 127 and pass 2 at lag 0, whose edge is clipped",
+               check_records([127, 0], clipped=[False, True]), "R5"),
     ReviewSlot(5, [R(30, 1.0, 0), R(42, 0.45, 250)],
-               "R5: two responders 12 taps apart, the stronger one first",
-               check_records([30, 42])),
+               "Two responders 12 taps apart, the stronger one first",
+               check_records([30, 42]), "R5"),
     ReviewSlot(6, [R(10, 0.9, 10), R(35, 0.3, 100), R(70, 0.6, 200), R(100, 0.4, 300)],
-               "four responders: the further flag on the third record",
+               "Four responders, with the further flag on the third record",
                check_records([10, 70, 100], further=[True, True, True])),
     ReviewSlot(7, [R(20, 0.5, 0), R(60, 0.9, 120), R(100, 0.7, 240)],
-               "three responders: the further flag clear on the third record",
+               "Three responders, with the further flag clear on the third record",
                check_records([60, 100, 20], further=[True, True, False])),
     ReviewSlot(8, [R(2, 0.3, 45)],
-               "a responder at lag 2 whose walk stops at lag 0, so the edge is lag 1 "
+               "A responder at lag 2 whose walk stops at lag 0, so the edge is lag 1 "
                "and not clipped",
                check_stop_above_zero),
-    ReviewSlot(9, [R(25, 1.3, 0), R(60, 0.8, 70), R(95, 0.5, 140)],
-               "three responders",
-               check_records([25, 60, 95])),
-    ReviewSlot(10, [R(64.25, 0.9, 30), R(100.75, 0.6, 160)],
-               "two responders a quarter tap off the lag grid",
-               lambda slot, config: require(len(slot.records) == 2, f"{len(slot.records)} records")),
+    ReviewSlot(9, [R(25, 2.2, 45), R(60, 0.8, 70), R(95, 0.5, 140)],
+               "A responder at 2.2 times the template, clipped by the radio, whose "
+               "scaled template saturates, and two more",
+               check_all(check_records([25, 60, 95]), check_saturates("correction"))),
+    ReviewSlot(10, [R(60.5, 0.8, 30)],
+               "A responder half a tap after lag 60 without noise, so m(60) equals "
+               "m(61), lag 60 is no candidate and lag 61 is the peak",
+               check_adjacent_tie),
     ReviewSlot(11, [R(5, 1.6, 0), R(40, 0.15, 90), R(75, 0.15, 180), R(110, 0.15, 270)],
-               "one strong and three weak responders",
+               "One strong and three weak responders",
                check_found({5, 40, 75, 110}, records=3, further=True)),
     ReviewSlot(12, [],
-               "no responder, but the sidelobe of slot 13's responder lies at lag 126 "
-               "here, above m(127) and above the threshold, and gives a record",
+               "No responder, but slot 13's responder at lag 1 has a sidelobe at lag 126 "
+               "here that is above m(127) and above DETECT_THR, so the slot gives a record",
                check_records([126])),
     ReviewSlot(13, [R(1, 1.0, 300), R(90, 1.0, 0)],
-               "responders at lags 1 and 90",
+               "Responders at lags 1 and 90",
                check_records([1, 90])),
     ReviewSlot(14, [R(125, 0.9, 50)],
-               "a responder at lag 125, cancelled into the first taps of slot 15",
+               "A responder at lag 125, cancelled into the first taps of slot 15",
                check_records([125])),
     ReviewSlot(15, [R(50, 0.8, 0), R(126, 1.7, 100)],
-               "a responder at lag 126 of the last slot, of which only two taps lie in "
+               "A responder at lag 126 of the last slot, of which only two taps lie in "
                "the CIR, found at lag 123",
-               check_records([50, 123])),
+               check_records([50, 123]), "R6"),
 ]
 
 
@@ -459,8 +486,6 @@ def review_round(rng, plan, config, quiet_slots=()):
     cir = synthesize(layout, rng, quiet_slots)
     result = model.process_round(cir, config)
     for entry in plan:
-        if entry.check is None:
-            continue
         try:
             entry.check(result.slots[entry.slot], config)
         except CaseError as error:
@@ -512,12 +537,12 @@ def review_case():
     setting = review_setting()
     config = setting.config()
     words = round_words(review_round(rng, REVIEW_ROUND_0, config, quiet_slots=(14,)))
-    words += round_words(review_round(rng, REVIEW_ROUND_1, config))
-    notes = ["Round 0, slot {}: {}.".format(entry.slot, entry.text) for entry in REVIEW_ROUND_0]
-    notes += ["Round 1, slot {}: {}.".format(entry.slot, entry.text) for entry in REVIEW_ROUND_1]
+    words += round_words(review_round(rng, REVIEW_ROUND_1, config, quiet_slots=(10,)))
+    notes = [entry.note(0) for entry in REVIEW_ROUND_0] + [entry.note(1) for entry in REVIEW_ROUND_1]
     summary = ("Two rounds whose slots hold the cases of the design review. The "
-               "configuration uses a shift three below the largest, so that strong "
-               "responders saturate sI, and a slot base that wraps past 2^32 at slot 10.")
+               "configuration sets AMP_SHIFT to 15, three below the largest that keeps "
+               "RECIP under 65,536, so that strong responders saturate sI. Its slot base "
+               "wraps past 2^32 at slot 10.")
     return Case("review", summary, setting.writes(), words, [config], notes=notes)
 
 
@@ -542,7 +567,7 @@ def framing_case():
 
 def reset_case(name, domain, summary):
     rng = random.Random(400 + domain)
-    setting = standard_setting()
+    setting = peak_time_setting() if domain == model.RESET_FAB else standard_setting()
     busy = settled_round(rng, setting, busy_slot)
     words = round_words(busy)
     reset_index = len(words) + 1024
@@ -570,9 +595,12 @@ def config_case():
     rng = random.Random(606)
     setting_a = standard_setting()
     setting_b = small_template_setting()
-    cir = settled_round(rng, setting_a, light_slot)
+    strong = {5: [Responder(40, 2.2, 30), Responder(90, 0.5, 200)]}
+    cir = settled_round(rng, setting_a, light_slot, fixed=strong)
     result_a = model.process_round(cir, setting_a.config(), 0)
     result_b = model.process_round(cir, setting_b.config(), 0)
+    require(result_a.slots[5].saturations.get("correction"), "no correction saturation under A")
+    require(result_b.slots[5].saturations.get("amplitude"), "no amplitude saturation under B")
     records_a = [record.pack() for record in result_a.records]
     records_b = [record.pack() for record in result_b.records]
     require(len(records_a) == len(records_b),
@@ -582,17 +610,27 @@ def config_case():
     words = round_words(cir) * 2
     summary = ("The same round twice, for a template update across a take and a commit in "
                "the take cycle. cfg.hex is configuration A and cfg_b.hex configuration B, "
-               "which changes every register that the configuration holds. expect.hex is "
-               "round 0 under A and round 1 under B, the outcome when B is committed after "
-               "the first take or on its edge. expect_a.hex and expect_b.hex hold the "
-               "records of the round under A and under B, each meta[2] / 2 long with round "
-               "number 0 in bits 51:48, for a bench that checks a round against either.")
+               "with the same registers written in the same order and every value changed. "
+               "B has a small template, so a strong responder in slot 5 saturates aI under "
+               "B and the scaled template under A. expect.hex is round 0 under A and round 1 "
+               "under B, which is the outcome when B is committed on the edge of the first "
+               "take or after it and before the second, however many of its other writes "
+               "came before the first take. expect_a.hex and expect_b.hex hold the records "
+               "of the round under A and under B, meta[2] / 2 each, with round number 0 in "
+               "bits 51:48.")
     return Case("config", summary, setting_a.writes(), words,
                 [setting_a.config(), setting_b.config()],
                 extra_files={"cfg_b.hex": ("cfg", setting_b.writes()),
                              "expect_a.hex": ("expect", records_a),
                              "expect_b.hex": ("expect", records_b)})
 
+
+WORKLOAD_SUMMARY = (
+    "Three busy rounds back to back. Every slot holds three responders and about two "
+    "in five a fourth, so every slot runs four passes and the third record carries "
+    "the further flag where a fourth is present. Responders are at least 10 taps "
+    "apart, from 0.15 to 1.7 times the template, at random phases, and about one in "
+    "eight sits a quarter tap off the lag grid.")
 
 RESET_SUMMARIES = {
     "rst_rx": (model.RESET_RX,
@@ -617,15 +655,15 @@ RESET_SUMMARIES = {
                 "must match."),
     "rst_fab": (model.RESET_FAB,
                 "rst_fab_n is asserted before word 3,072, tap 1,024 of round 1. It touches "
-                "only the pass-through, so every record must match."),
+                "only the pass-through, so every record must match. The configuration "
+                "sets NOISE_THR above every peak, so Te is the peak itself and every "
+                "unclipped time ends in the clamped fraction 63."),
 }
 
 
 def build_cases():
     cases = [
-        workload_case("workload",
-                      "Three busy rounds back to back. Every slot holds three responders "
-                      "and about two in five a fourth, so every slot runs four passes."),
+        workload_case("workload", WORKLOAD_SUMMARY),
         review_case(),
         framing_case(),
     ]
@@ -654,6 +692,14 @@ def write_hex(path, kind, values):
     path.write_text("\n".join([HEADER] + hex_lines(kind, values)) + "\n")
 
 
+SATURATION_NAMES = {
+    "amplitude_shift": "sI or sQ",
+    "amplitude": "aI or aQ",
+    "correction": "scaled template",
+    "residual": "corrected tap",
+}
+
+
 def write_case(case, folder):
     folder.mkdir(parents=True, exist_ok=True)
     reset_index = case.reset_index if case.reset_domain else None
@@ -675,20 +721,31 @@ def write_case(case, folder):
     for name, (kind, values) in (case.extra_files or {}).items():
         write_hex(folder / name, kind, values)
 
+    records = [record for round_result in result.rounds for record in round_result.records]
     passes = ", ".join(str(round_result.passes) for round_result in result.rounds)
-    lines = [
-        case.name,
-        "=" * len(case.name),
-        "",
-        "Generated by model/gen_cases.py, do not edit.",
-        "",
-        case.summary,
-        "",
-        f"Rounds processed: {len(result.rounds)}. Records: {len(result.records)}. "
-        f"Passes per round: {passes}.",
-    ]
+    figures = (
+        f"Rounds accepted: {len(result.rounds)}. Records: {len(result.records)}, of which "
+        f"{sum(record.further for record in records)} have the further flag and "
+        f"{sum(record.edge_clipped for record in records)} edge_clipped. "
+        f"Passes per round: {passes}."
+    )
+    saturations = {}
+    for round_result in result.rounds:
+        for name, count in round_result.saturations.items():
+            saturations[name] = saturations.get(name, 0) + count
+    if saturations:
+        named = ", ".join(f"{SATURATION_NAMES[name]} {count}"
+                          for name, count in sorted(saturations.items()))
+        figures += f" Saturating steps: {named}."
+
+    lines = [case.name, "=" * len(case.name), "",
+             "Generated by model/gen_cases.py, do not edit.", ""]
+    lines += textwrap.wrap(case.summary, 78) + [""]
+    lines += textwrap.wrap(figures, 78)
     if case.notes:
-        lines += [""] + [f"* {note}" for note in case.notes]
+        lines.append("")
+        for note in case.notes:
+            lines += textwrap.wrap(note, 78, initial_indent="* ", subsequent_indent="  ")
     (folder / "README.rst").write_text("\n".join(lines) + "\n")
     return result
 

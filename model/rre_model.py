@@ -25,8 +25,6 @@ WORD_MASK = 0xFFFFFFFF
 
 # register offsets
 CTRL = 0x00
-STATUS = 0x04
-EVENTS = 0x08
 IRQ_ENABLE = 0x0C
 DETECT_THR = 0x10
 NOISE_THR = 0x14
@@ -36,8 +34,6 @@ SCALE = 0x20
 SLOT_BASE = 0x24
 SLOT_PITCH = 0x28
 TEMPLATE0 = 0x30
-DROP_COUNT = 0x50
-ROUND_COUNT = 0x54
 
 STAGED_RESET = {
     CTRL: 0x00000000,
@@ -49,9 +45,8 @@ STAGED_RESET = {
     SCALE: 0x00134000,
     SLOT_BASE: 0x00000000,
     SLOT_PITCH: 0x00002000,
+    **{TEMPLATE0 + 4 * k: 0 for k in range(TEMPLATE_TAPS)},
 }
-for _index in range(TEMPLATE_TAPS):
-    STAGED_RESET[TEMPLATE0 + 4 * _index] = 0
 
 STAGED_MASK = {
     CTRL: 0x00000001,
@@ -447,26 +442,37 @@ def read_hex(path):
     return values
 
 
-def run_case(folder, cfg_name="cfg.hex"):
+def read_words(folder):
+    return [(value & WORD_MASK, (value >> 32) & 1) for value in read_hex(Path(folder) / "stream.hex")]
+
+
+def read_writes(path):
+    return [(value >> 32, value & WORD_MASK) for value in read_hex(path)]
+
+
+def run_case(folder):
+    """Model a case folder. A cfg_b.hex configures the second round and after."""
     folder = Path(folder)
-    writes = [(value >> 32, value & WORD_MASK) for value in read_hex(folder / cfg_name)]
-    words = [(value & WORD_MASK, (value >> 32) & 1) for value in read_hex(folder / "stream.hex")]
+    words = read_words(folder)
     meta = read_hex(folder / "meta.hex")
     reset_index = meta[4] if meta[3] else None
-    configs = [config_from_writes(writes)]
-    if (folder / "cfg_b.hex").exists() and cfg_name == "cfg.hex":
-        writes_b = [(value >> 32, value & WORD_MASK) for value in read_hex(folder / "cfg_b.hex")]
-        configs.append(config_from_writes(writes_b))
-    return run_stream(configs, words, meta[3], reset_index), meta
+    configs = [config_from_writes(read_writes(folder / "cfg.hex"))]
+    if (folder / "cfg_b.hex").exists():
+        configs.append(config_from_writes(read_writes(folder / "cfg_b.hex")))
+    return run_stream(configs, words, meta[3], reset_index), configs, meta
 
 
 def check_case(folder):
     folder = Path(folder)
-    result, meta = run_case(folder)
+    result, configs, meta = run_case(folder)
     expected = read_hex(folder / "expect.hex")
     problems = []
     if result.records != expected:
         problems.append(f"{folder.name}: records differ from expect.hex")
+    if meta[0] != len(read_hex(folder / "cfg.hex")):
+        problems.append(f"{folder.name}: meta[0] does not count cfg.hex")
+    if meta[1] != len(read_hex(folder / "stream.hex")):
+        problems.append(f"{folder.name}: meta[1] does not count stream.hex")
     if meta[2] != len(expected):
         problems.append(f"{folder.name}: meta[2] is {meta[2]}, expect.hex holds {len(expected)}")
     if meta[5] != result.first_exact:
@@ -475,6 +481,14 @@ def check_case(folder):
         problems.append(f"{folder.name}: meta[6] is {meta[6]}, model gives {result.dropped}")
     if meta[7] != result.finished:
         problems.append(f"{folder.name}: meta[7] is {meta[7]}, model gives {result.finished}")
+
+    # one round under each configuration, numbered 0
+    if len(configs) > 1:
+        cir = [unpack_tap(word) for word, _ in read_words(folder)[:TAPS]]
+        for name, config in zip(("expect_a.hex", "expect_b.hex"), configs):
+            records = [record.pack() for record in process_round(cir, config, 0).records]
+            if records != read_hex(folder / name):
+                problems.append(f"{folder.name}: records differ from {name}")
     return problems
 
 

@@ -7,6 +7,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+from dataclasses import replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -118,6 +119,26 @@ def test_guard_zero_finds_the_residual():
     assert slot.records[0].further
     assert slot.records[1].time == 64 * 17 + 32
     assert slot.records[1].peak == 26208
+
+
+def test_fraction_clamp():
+    # NOISE_THR above the peak makes Te = P = hi, so 64 * (Te - lo) / (hi - lo)
+    # is 64 and q is clamped to 63.
+    cir = empty_round()
+    cir[20] = (8192, 0)
+    config = replace(make_config(TWO_TAPS), noise_thr=0xFFFFFF)
+    record = model.process_round(cir, config).slots[0].records[0]
+    assert record.time == 64 * 18 + 63
+
+
+def test_equal_neighbour_is_no_candidate():
+    # m(20) = m(21) = 8 * 5,000: lag 20 is not above lag 21, so lag 21 is the peak.
+    cir = empty_round()
+    cir[20] = (5000, 0)
+    cir[21] = (0, -5000)
+    slot = model.process_round(cir, make_config([(16384, 0)])).slots[0]
+    assert slot.pass_results[0].magnitudes[20:22] == [40000, 40000]
+    assert slot.peak_lags[0] == 21
 
 
 def test_edge_clipped_at_lag_zero():
