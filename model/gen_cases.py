@@ -629,8 +629,8 @@ WORKLOAD_SUMMARY = (
     "Three busy rounds back to back. Every slot holds three responders and about two "
     "in five a fourth, so every slot runs four passes and the third record carries "
     "the further flag where a fourth is present. Responders are at least 10 taps "
-    "apart, from 0.15 to 1.7 times the template, at random phases, and about one in "
-    "eight sits a quarter tap off the lag grid.")
+    "apart, from 0.15 to 1.7 times the template, at random phases, and some of the "
+    "weaker ones sit a quarter tap off the lag grid.")
 
 RESET_SUMMARIES = {
     "rst_rx": (model.RESET_RX,
