@@ -1,9 +1,9 @@
 # Scan chains by location, one clock domain per chain. Sourced by place.tcl once the flops have
 # places; the scan flops come from scan_swap.tcl with SCD and SCE still open.
 
-proc scan_flops_of {clock} {
+proc scan_flops_of {clock {edge -clock}} {
     set flops {}
-    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    foreach cell [all_registers $edge [get_clocks $clock] -cells] {
         set inst [sta::sta_to_db_inst $cell]
         if {[$inst findITerm SCD] ne "NULL"} {
             lappend flops $inst
@@ -135,8 +135,14 @@ proc stitch_chains {} {
             }
         }
     }
+    set falling_edge {}
+    foreach {clock chains} $scan(chains) {
+        foreach inst [scan_flops_of $clock -fall_clock] {
+            dict set falling_edge $inst 1
+        }
+    }
     set first_stage [first_stages $domain_of]
-    utl::info FLW 23 "$total scan flops, [dict size $first_stage] first stages of synchronizers"
+    utl::info FLW 23 "$total scan flops, [dict size $falling_edge] on falling edges, [dict size $first_stage] first stages of synchronizers"
 
     set enable [port_net $block scan_en]
     foreach {clock chains} $scan(chains) {
@@ -158,6 +164,12 @@ proc stitch_chains {} {
             if {![llength $path]} {
                 utl::error FLW 24 "chain $chain on $clock has no flops"
             }
+
+            # Flops on the falling edge shift first: behind a rising-edge flop one would take
+            # the bit that flop took in the same cycle.
+            set falling [lmap inst $path {expr {[dict exists $falling_edge $inst] ? $inst : [continue]}}]
+            set rising [lmap inst $path {expr {[dict exists $falling_edge $inst] ? [continue] : $inst}}]
+            set path [concat $falling $rising]
 
             # no chain ends on a synchronizer's first stage
             set last [expr {[llength $path] - 1}]
