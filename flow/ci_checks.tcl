@@ -8,6 +8,41 @@ set_parasitics_model
 estimate_parasitics -placement
 
 set failures {}
+
+# The next link of a chain from a net: the scan flop whose SCD it drives, through buffers and
+# inverters; or the end at the chain's scan_out.
+proc chain_step {net chain} {
+    if {$net eq "NULL"} {
+        return {open {}}
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            return {end {}}
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return [list flop $inst]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    set found [chain_step [$out getNet] $chain]
+                    if {[lindex $found 0] ne "open"} {
+                        return $found
+                    }
+                }
+            }
+        }
+    }
+    return {open {}}
+}
 proc fail {what} {
     global failures
     lappend failures $what
@@ -84,6 +119,50 @@ if {$mode eq "func"} {
             }
         }
     }
+    # scan chains: from each scan_in through SCD and Q to its scan_out, one domain each, every
+    # scan flop once
+    set domain_of {}
+    foreach {clock chains} $scan(chains) {
+        foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+            dict set domain_of [sta::sta_to_db_inst $cell] $clock
+        }
+    }
+    set seen {}
+    foreach {clock chains} $scan(chains) {
+        foreach chain $chains {
+            set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set length 0
+            set clocks {}
+            while {1} {
+                lassign [chain_step $net $chain] kind next
+                if {$kind eq "end"} break
+                if {$kind eq "open"} {
+                    fail "chain $chain breaks after $length flops"
+                    break
+                }
+                if {[dict exists $seen $next]} {
+                    fail "chain $chain passes [$next getName] twice"
+                    break
+                }
+                dict set seen $next $chain
+                if {[dict exists $domain_of $next]} {
+                    dict set clocks [dict get $domain_of $next] 1
+                }
+                incr length
+                set net [[$next findITerm Q] getNet]
+            }
+            if {[dict keys $clocks] ne [list $clock]} {
+                fail "chain $chain holds flops of [dict keys $clocks], not $clock alone"
+            }
+            puts "ci_checks: chain $chain on $clock holds $length flops"
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $seen $inst]} {
+            fail "scan flop [$inst getName] is on no chain"
+        }
+    }
+
     foreach net [list $pdn(power_net) $pdn(ground_net)] {
         if {[catch {check_power_grid -net $net} message]} {
             fail "check_power_grid $net: $message"
