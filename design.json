@@ -31,7 +31,15 @@
     {"port": "rst_rx_n", "active": "low", "sync": false},
     {"port": "rst_fab_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "tb_beas_rre",
+    "files": ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/tb_stream_check.sv", "tb/tb_beas_rre.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=review", "+test=framing", "+test=rst_rx", "+test=rst_core", "+test=rst_cfg",
+                 "+test=rst_fab", "+test=fast", "+test=backpressure", "+test=regs", "+test=passthrough", "+test=config"]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rre_model.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],

@@ -1,6 +1,8 @@
 // Self-checking top-level testbench of beas_rre
 `timescale 1ns/1ps
 /* verilator lint_off INITIALDLY */
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
 
 module tb_beas_rre;
 
@@ -674,6 +676,9 @@ module tb_beas_rre;
   bit      stretch_low = 1'b0;
   int      result_stall_samples = 0;
   realtime last_record_time = 0;
+  logic [63:0] alternate_records [0:EXPECT_MAX-1];
+  bit      either_set = 1'b0;
+  int      chosen_set = -1;
 
   always @(posedge clk_core) begin
     case (ready_mode)
@@ -721,6 +726,22 @@ module tb_beas_rre;
       $display("Record %0d is beyond the %0d expected: %s", record_index, expect_count, record_text(record));
       fail($sformatf("record %0d arrived, but only %0d were expected", record_index, expect_count));
     end
+    // with two candidate lists the first record picks one, and the rest must follow it
+    if (either_set && record_index == 0) begin
+      if (record === expect_records[0]) begin
+        chosen_set = 0;
+      end else if (record === alternate_records[0]) begin
+        chosen_set = 1;
+        for (int index = 0; index < expect_count; index++) begin
+          expect_records[index] = alternate_records[index];
+        end
+      end else begin
+        $display("Record 0 is neither configuration's: %s", record_text(record));
+        $display("  first configuration:  %s", record_text(expect_records[0]));
+        $display("  second configuration: %s", record_text(alternate_records[0]));
+        fail("the first record of the round matches neither configuration");
+      end
+    end
     expected = expect_records[record_index];
     if (record !== expected) begin
       $display("Record %0d mismatch at %0t (got %h, expected %h):", record_index, $realtime, record, expected);
@@ -758,7 +779,7 @@ module tb_beas_rre;
   bit      case_reset_done = 1'b0;
   bit      first_access_done = 1'b0;
   int      sent_words = 0;
-  realtime rx_release_time = 0;
+  realtime last_word_time = 0;
 
   task automatic present_word(input int index);
     s_cir_tvalid <= 1'b1;
@@ -767,15 +788,19 @@ module tb_beas_rre;
   endtask
 
   task automatic send_stream();
+    send_words(0, stream_count);
+  endtask
+
+  task automatic send_words(input int first, input int count);
     int  index;
     bit  presented;
     int  waited;
-    index = 0;
+    index = first;
     presented = 1'b0;
     sender_done = 1'b0;
     sent_words = 0;
     after_rx_edge();
-    while (index < stream_count) begin
+    while (index < first + count) begin
       if (reset_domain != DOMAIN_NONE && index == reset_index && !case_reset_done) begin
         s_cir_tvalid <= 1'b0;
         apply_case_reset(index, presented);
@@ -797,6 +822,7 @@ module tb_beas_rre;
       end
       presented = 1'b0;
       after_rx_edge();
+      last_word_time = $realtime;
       index++;
       sent_words = index;
     end
@@ -1650,6 +1676,162 @@ module tb_beas_rre;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // configuration run
+  // ---------------------------------------------------------------------------------------------
+
+  logic [39:0] second_cfg_words [0:CFG_MAX-1];
+  logic [63:0] first_set_records [0:EXPECT_MAX-1];
+  logic [63:0] second_set_records [0:EXPECT_MAX-1];
+  int          second_cfg_count = 0;
+  int          set_records = 0;
+
+  task automatic load_config_case();
+    load_case("config");
+    for (int index = 0; index < CFG_MAX; index++) second_cfg_words[index] = '1;
+    for (int index = 0; index < EXPECT_MAX; index++) begin
+      first_set_records[index] = '1;
+      second_set_records[index] = '1;
+    end
+    $readmemh("tests/cases/config/cfg_b.hex", second_cfg_words);
+    $readmemh("tests/cases/config/expect_a.hex", first_set_records);
+    $readmemh("tests/cases/config/expect_b.hex", second_set_records);
+    second_cfg_count = 0;
+    while (second_cfg_count < CFG_MAX && second_cfg_words[second_cfg_count] !== '1) begin
+      second_cfg_count++;
+    end
+    set_records = expect_count / 2;
+    if (second_cfg_count < 2 || second_cfg_words[second_cfg_count - 1] !== 40'h00_0000_0003
+        || stream_count != 2 * TAPS_PER_ROUND || set_records == 0
+        || first_set_records[set_records - 1] === '1 || first_set_records[set_records] !== '1
+        || second_set_records[set_records - 1] === '1 || second_set_records[set_records] !== '1) begin
+      fail("tests/cases/config does not hold two configurations, one round twice and its records under each");
+    end
+  endtask
+
+  // records of the round's first two slots, the part that the sweep compares
+  function automatic int early_records(input bit second);
+    int count;
+    count = 0;
+    for (int index = 0; index < set_records; index++) begin
+      if ((second ? second_set_records[index][55:52] : first_set_records[index][55:52]) <= 4'd1) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // R4: half of the new template is staged before a take and the rest after it. The round in
+  // progress keeps the committed set, and the next round gets the new one.
+  task automatic test_update_across_take();
+    logic [7:0] address;
+    write_case_config();
+    for (int index = 0; index < second_cfg_count; index++) begin
+      address = second_cfg_words[index][39:32];
+      if (address >= ADDR_TEMPLATE0 && address <= 8'h3C) begin
+        reg_write(address, second_cfg_words[index][31:0], 4'hF);
+      end
+    end
+    send_words(0, TAPS_PER_ROUND);
+    poll_register(ADDR_STATUS, 32'h1 << STATUS_BUSY, 32'h1 << STATUS_BUSY, 8000, "the first round's take");
+    for (int index = 0; index < second_cfg_count; index++) begin
+      address = second_cfg_words[index][39:32];
+      if (!(address >= ADDR_TEMPLATE0 && address <= 8'h3C)) begin
+        reg_write(address, second_cfg_words[index][31:0], 4'hF);
+      end
+    end
+    send_words(TAPS_PER_ROUND, TAPS_PER_ROUND);
+    finish_case();
+  endtask
+
+  // One trial: the round's last word and a commit of the second set, the commit offset by some
+  // clk_core cycles. Returns which set the take got and how far the commit came after the word.
+  task automatic commit_take_trial(input int offset, output int outcome, output int delta);
+    int wanted;
+    pulse_core_reset();
+    record_index = 0;
+    for (int index = 0; index < set_records; index++) begin
+      expect_records[index] = first_set_records[index];
+      alternate_records[index] = second_set_records[index];
+    end
+    expect_count = set_records;
+    either_set = 1'b1;
+    chosen_set = -1;
+    write_case_config();
+    for (int index = 0; index < second_cfg_count - 1; index++) begin
+      reg_write(second_cfg_words[index][39:32], second_cfg_words[index][31:0], 4'hF);
+    end
+    send_words(0, TAPS_PER_ROUND - 1);
+    wait_core_cycles(150);
+    fork
+      begin
+        if (offset < 0) wait_core_cycles(-offset);
+        send_words(TAPS_PER_ROUND - 1, 1);
+      end
+      begin
+        if (offset > 0) wait_core_cycles(offset);
+        reg_write(ADDR_CTRL, 32'h3, 4'hF);
+      end
+    join
+    delta = int'((write_accept_time - last_word_time) / core_period_ns);
+    wait (chosen_set >= 0);
+    wanted = early_records(chosen_set == 1);
+    while (record_index < wanted) begin
+      wait_core_cycles(64);
+    end
+    outcome = chosen_set;
+    either_set = 1'b0;
+    $display("Commit %0d clk_core cycles after the round's last word: the take got configuration %s",
+             delta, outcome == 1 ? "B (the new one)" : "A (the old one)");
+  endtask
+
+  // A commit and a take on one edge: the take gets the set committed before that edge. The
+  // take's edge cannot be seen at the ports, so we search for the commit time where the outcome
+  // turns from the new set to the old one and check that it turns once and cleanly.
+  task automatic test_commit_on_take();
+    int early;
+    int late;
+    int middle;
+    int outcome;
+    int delta;
+    int deltas [$];
+    int outcomes [$];
+    early = -40;
+    late = 400;
+    commit_take_trial(early, outcome, delta);
+    deltas.push_back(delta);
+    outcomes.push_back(outcome);
+    if (outcome != 1) begin
+      fail("a commit well before the take did not reach the round");
+    end
+    commit_take_trial(late, outcome, delta);
+    deltas.push_back(delta);
+    outcomes.push_back(outcome);
+    if (outcome != 0) begin
+      fail("a commit well after the take reached the round in progress");
+    end
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      commit_take_trial(middle, outcome, delta);
+      deltas.push_back(delta);
+      outcomes.push_back(outcome);
+      if (outcome == 1) early = middle;
+      else late = middle;
+    end
+
+    // the new set may not win after the old one did, beyond one clk_cfg cycle of jitter
+    foreach (deltas[new_index]) begin
+      foreach (deltas[old_index]) begin
+        if (outcomes[new_index] == 1 && outcomes[old_index] == 0 && deltas[new_index] > deltas[old_index] + 2) begin
+          fail($sformatf("a commit %0d cycles after the last word reached the round, but one at %0d cycles did not",
+                         deltas[new_index], deltas[old_index]));
+        end
+      end
+    end
+    $display("The take stops seeing a commit between offsets %0d and %0d clk_core cycles, after %0d trials",
+             early, late, deltas.size());
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // pass-through run
   // ---------------------------------------------------------------------------------------------
 
@@ -1740,11 +1922,11 @@ module tb_beas_rre;
   // Back-pressure lasts until eight records before the last round, so that round's figures
   // are taken with m_res_tready high.
   task automatic set_backpressure_end();
-    int last_round;
+    logic [3:0] last_round;
     last_round = expect_records[expect_count - 1][51:48];
     backpressure_until = expect_count;
     for (int index = expect_count - 1; index >= 0; index--) begin
-      if (expect_records[index][51:48] == last_round[3:0]) begin
+      if (expect_records[index][51:48] == last_round) begin
         backpressure_until = index;
       end
     end
@@ -1796,6 +1978,15 @@ module tb_beas_rre;
       "passthrough": begin
         test_passthrough();
         report_figures(1'b0);
+      end
+      "config": begin
+        raw_source_on = 1'b1;
+        raw_sink_on = 1'b1;
+        load_config_case();
+        start_watchdog(4_000_000.0);
+        test_update_across_take();
+        report_figures(1'b0);
+        test_commit_on_take();
       end
       "workload", "review", "framing", "fast", "backpressure",
       "rst_rx", "rst_core", "rst_cfg", "rst_fab": begin
