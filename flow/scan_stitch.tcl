@@ -43,10 +43,16 @@ proc serpentine {flops bin descending} {
     return $path
 }
 
-# Flops whose D comes straight from a flop of another domain: the first stage of a synchronizer.
+# First stages of synchronizers: flops named as rre_sync's first flop, and flops whose D comes
+# straight from a flop of another domain.
 proc first_stages {domain_of} {
+    global scan
     set found {}
     dict for {inst clock} $domain_of {
+        if {[string match $scan(first_stage_pattern) [$inst getName]]} {
+            dict set found $inst 1
+            continue
+        }
         set net [[$inst findITerm D] getNet]
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {

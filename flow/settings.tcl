@@ -66,3 +66,5 @@ set place(pad_right) 0
 set place(seed) 1
 # scan chains: clk_core flops share out over chains 0 to 4
 set scan(chains) {clk_core {0 1 2 3 4} clk_cfg {5} clk_rx {6} clk_fab {7}}
+# the first flop of rre_sync, by name, beside those whose D comes from another domain
+set scan(first_stage_pattern) {*.first_stage*}
