@@ -94,8 +94,8 @@ module rre_lane (
     operand_r_q        <= r_q;
   end
 
-  // multiplier stage 1: each 16-bit r is split into a signed high byte and
-  // an unsigned low byte, so every partial product is 17 x 8 bits
+  // Multiplier stage 1. Each r is split into a signed high byte and an
+  // unsigned low byte, so every partial product is 17 x 8 bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
@@ -125,7 +125,7 @@ module rre_lane (
     tq_ri_low          <= operand_t_q * $signed({1'b0, operand_r_i[7:0]});
   end
 
-  // multiplier stage 2: whole products and the complex combination
+  // multiplier stage 2, whole products and the complex sum
   assign ti_ri = (32'(ti_ri_high) <<< 8) + 32'(ti_ri_low);
   assign tq_rq = (32'(tq_rq_high) <<< 8) + 32'(tq_rq_low);
   assign ti_rq = (32'(ti_rq_high) <<< 8) + 32'(ti_rq_low);

@@ -104,10 +104,16 @@ module rre_sequencer #(
   logic [4:0]           amp_shift;
   logic [31:0]          slot_pitch;
 
-  // next pass to read
+  // next pass to read, offered by a decision or held until the reader is free
   logic                 next_valid;
   logic [3:0]           next_slot;
   logic [1:0]           next_pass;
+  logic                 offer_valid;
+  logic [3:0]           offer_slot;
+  logic [1:0]           offer_pass;
+  logic                 launch_valid;
+  logic [3:0]           launch_slot;
+  logic [1:0]           launch_pass;
   logic [3:0]           records_owed;
   logic                 record_room;
 
@@ -237,13 +243,25 @@ module rre_sequencer #(
 
   assign scale_start = speculate_now || restart_now || (decide_now && continue_now && !speculating);
 
+  // a decision may start the next pass in its own cycle
+  assign offer_valid = speculate_now
+                     || (decide_now && continue_now && !speculating)
+                     || (decide_now && !continue_now && (decide_pass != 2'd3) && (decide_slot != 4'd15));
+  assign offer_slot  = continue_now ? decide_slot : decide_slot + 4'd1;
+  assign offer_pass  = continue_now ? decide_pass + 2'd1 : 2'd0;
+
+  assign launch_valid = next_valid || offer_valid;
+  assign launch_slot  = next_valid ? next_slot : offer_slot;
+  assign launch_pass  = next_valid ? next_pass : offer_pass;
+
   // records still to be pushed before the decision of the pass about to start
-  assign records_owed = {3'd0, next_pass != 2'd0} + {3'd0, speculating && (decide_pass != 2'd0)};
+  assign records_owed = {3'd0, launch_pass != 2'd0}
+                      + {3'd0, (speculating || speculate_now) && (decide_pass != 2'd0)};
   assign record_room  = ({1'b0, record_count} + {1'b0, records_owed}) <= 5'd8;
 
-  assign pass_start   = busy && next_valid && read_idle && record_room;
-  assign pass_slot    = next_slot;
-  assign pass_correct = next_pass != 2'd0;
+  assign pass_start   = busy && launch_valid && read_idle && record_room;
+  assign pass_slot    = launch_slot;
+  assign pass_correct = launch_pass != 2'd0;
   assign round_start  = take;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,11 +299,15 @@ module rre_sequencer #(
       // after pass 4 the next slot is read at once
       if (pass_start) begin
         next_valid <= 1'b0;
-        if (next_pass == 2'd3 && next_slot != 4'd15) begin
+        if (launch_pass == 2'd3 && launch_slot != 4'd15) begin
           next_valid <= 1'b1;
-          next_slot  <= next_slot + 4'd1;
+          next_slot  <= launch_slot + 4'd1;
           next_pass  <= 2'd0;
         end
+      end else if (offer_valid) begin
+        next_valid <= 1'b1;
+        next_slot  <= offer_slot;
+        next_pass  <= offer_pass;
       end
 
       if (speculate_now) begin
@@ -293,9 +315,6 @@ module rre_sequencer #(
         speculated_lag <= result_lag;
         correct_lag    <= result_lag;
         confirmed      <= 1'b0;
-        next_valid     <= 1'b1;
-        next_slot      <= decide_slot;
-        next_pass      <= decide_pass + 2'd1;
       end
 
       if (decide_now) begin
@@ -304,19 +323,6 @@ module rre_sequencer #(
         if (continue_now) begin
           correct_lag <= result_lag;
           confirmed   <= 1'b1;
-          if (!speculating) begin
-            next_valid <= 1'b1;
-            next_slot  <= decide_slot;
-            next_pass  <= decide_pass + 2'd1;
-          end
-        end else if (decide_pass != 2'd3) begin
-          if (decide_slot != 4'd15) begin
-            next_valid <= 1'b1;
-            next_slot  <= decide_slot + 4'd1;
-            next_pass  <= 2'd0;
-          end else begin
-            finishing <= 1'b1;
-          end
         end else if (decide_slot == 4'd15) begin
           finishing <= 1'b1;
         end
@@ -335,6 +341,10 @@ module rre_sequencer #(
       end
     end
   end
+
+  /* verilator lint_off SYNCASYNCNET */
+  single_offer: assert property (@(posedge clk) disable iff (!rst_n) !(next_valid && offer_valid));
+  /* verilator lint_on SYNCASYNCNET */
 
   // release after the last report of slot 15 and its write-backs
   assign release_round = busy && finishing && !result_valid && decided == 1'b0 && read_idle && write_idle

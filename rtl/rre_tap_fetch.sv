@@ -123,6 +123,7 @@ module rre_tap_fetch #(
   logic [7:0]              issue_need;
   logic [7:0]              issue_limit;
   logic [7:0]              issue_reach;
+  logic [5:0]              usable;
   logic [5:0]              written_ahead;
   logic                    correlate;
   logic [3:0]              window_base;
@@ -308,7 +309,9 @@ module rre_tap_fetch #(
   assign issue_limit = 8'd135 - issue_lag;
   assign issue_reach = (issue_need < issue_limit) ? issue_need : issue_limit;
 
-  assign written_ahead = written - issue_position;
+  // a tap can be issued in the cycle it enters the window
+  assign usable        = written + {5'd0, data_valid};
+  assign written_ahead = usable - issue_position;
   assign correlate     = ({2'b00, written_ahead} > issue_reach) && !scale_valid;
   assign window_base   = issue_position[3:0] + 4'(issue_tap);
 
@@ -347,7 +350,11 @@ module rre_tap_fetch #(
   assign op_last       = issue_tap == 3'd7;
 
   always_comb begin
+    logic [3:0]  lane_entry;
+    logic [31:0] lane_word;
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_entry = window_base + 4'(lane);
+      lane_word  = (data_valid && data_entry == lane_entry) ? window_word : window[lane_entry];
       if (scale_valid) begin
         lane_r_i[lane] = scale_r_i;
         lane_r_q[lane] = scale_r_q;
@@ -366,8 +373,8 @@ module rre_tap_fetch #(
           end
         end
       end else begin
-        lane_r_i[lane] = window[window_base + 4'(lane)][15:0];
-        lane_r_q[lane] = window[window_base + 4'(lane)][31:16];
+        lane_r_i[lane] = lane_word[15:0];
+        lane_r_q[lane] = lane_word[31:16];
         lane_t_i[lane] = {template_taps[issue_tap][15], template_taps[issue_tap][15:0]};
         lane_t_q[lane] = template_taps[issue_tap][31:16];
       end
