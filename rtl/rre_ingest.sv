@@ -42,6 +42,7 @@ module rre_ingest (
   logic        framing_drop;
   logic        reset_drop;
   logic        drop;
+  logic        drop_event;
   logic        drop_stretch;
   logic        round_ready_next;
   logic        fill_clk;
@@ -80,6 +81,7 @@ module rre_ingest (
       discarding  <= 1'b0;
       round_ready <= 1'b0;
       fill_wr_en  <= 1'b0;
+      drop_event  <= 1'b0;
     end else begin
       if (fifo_reset) begin
         tap_index  <= '0;
@@ -94,6 +96,7 @@ module rre_ingest (
       end
       round_ready <= round_ready_next;
       fill_wr_en  <= keep;
+      drop_event  <= drop;
     end
   end
 
@@ -119,10 +122,10 @@ module rre_ingest (
       st_held      <= 1'b0;
       drop_count   <= '0;
     end else begin
-      ev_drop      <= drop | drop_stretch;
-      drop_stretch <= drop;
+      ev_drop      <= drop_event | drop_stretch;
+      drop_stretch <= drop_event;
       st_held      <= round_ready_next;
-      if (drop && drop_count != 16'hFFFF) begin
+      if (drop_event && drop_count != 16'hFFFF) begin
         drop_count <= drop_count + 16'd1;
       end
     end
