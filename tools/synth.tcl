@@ -37,6 +37,16 @@ read_rtl -top $top {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis sees plain flops and an estimate of the layout. The late derate is 5% over the
+# layout's, and the scan flops that replace the flops cost about 0.3 ns more setup at the slow
+# corner, so both are taken off every path here.
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -cell_delay 1.15 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_clock_uncertainty -setup 0.700 [get_clocks clk_core]
+set_clock_uncertainty -setup 1.100 [get_clocks clk_cfg]
+set_clock_uncertainty -setup 0.781 [get_clocks clk_rx]
+set_clock_uncertainty -setup 0.900 [get_clocks clk_fab]
+
 synthesize -stages $stages_dir
 
 write_netlist $::env(SYNTH_NETLIST)
