@@ -21,13 +21,17 @@ global_placement -skip_io -incremental -timing_driven -density $place(density) \
 estimate_parasitics -placement
 repair_design
 
+# Timing as the netlist stands, for judging the RTL, then setup repair by sizing and buffering.
+source [file join [file dirname [info script]] report.tcl]
+report_stage place_unrepaired
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+
 # conb_1 beside some cells breaks npc.2 in the kit's rules
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-source [file join [file dirname [info script]] report.tcl]
 report_stage place
 
 write_verilog $::env(FLOW_OUT).v
