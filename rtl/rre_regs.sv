@@ -105,7 +105,7 @@ module rre_regs (
   logic [1:0]  events;
   logic [1:0]  events_next;
   logic [1:0]  events_clear;
-  logic [1:0]  irq_enable_next;
+  logic [1:0]  irq_enable;
 
   // write channel
   assign write_start    = s_axil_awvalid & s_axil_wvalid & ~s_axil_bvalid & ~write_accept;
@@ -284,7 +284,7 @@ module rre_regs (
   // events and interrupt; an event wins over a clear in the same cycle
   assign events_clear = (write_accept & (write_addr == 7'(EVENTS))) ? write_data[1:0] : 2'b00;
   assign events_next  = (events & ~events_clear) | {ev_drop, ev_done};
-  assign irq_enable_next = byte_load[IRQ_ENABLE][0] ? write_data[1:0] : staging[IRQ_ENABLE][1:0];
+  assign irq_enable   = staging[IRQ_ENABLE][1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,7 +292,7 @@ module rre_regs (
       irq    <= 1'b0;
     end else begin
       events <= events_next;
-      irq    <= |(events_next & irq_enable_next);
+      irq    <= |(events & irq_enable);
     end
   end
 
