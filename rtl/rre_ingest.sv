@@ -1,4 +1,4 @@
-// CIR ingest: moves taps from clk_rx into clk_core and writes the fill set.
+// The CIR ingest moves taps from clk_rx into clk_core and writes the fill set.
 // Taps are counted from 0, and tap t is written to bank t[1:0] at address
 // t[10:2]. A round is accepted only when tlast comes with tap 2,047; it then
 // waits in the fill set, and the FIFO is not read, until the sequencer takes
@@ -114,7 +114,7 @@ module rre_ingest (
     fill_wr_data <= tap_word[31:0];
   end
 
-  // event, status and count, sampled by clk_cfg
+  // event, status and count for clk_cfg
   always_ff @(posedge clk_core) begin
     if (!rst_core_q_n) begin
       ev_drop      <= 1'b0;

@@ -69,8 +69,7 @@ module rre_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5252_4501;
 
-  // Stored bits of each word from bit 0 up, and reset values. Only words
-  // 0x00 to 0x4C hold staging bits; STATUS, EVENTS and 0x2C hold none.
+  // stored bits from bit 0 up, and reset values
   localparam int STAGING_WORDS = 32;
   localparam int STAGING_BITS [STAGING_WORDS] = '{
     1, 0, 0, 2, 24, 24, 8, 4, 21, 32, 32, 0, 32, 32, 32, 32, 32, 32, 32, 32,
@@ -281,7 +280,7 @@ module rre_regs (
     end
   end
 
-  // events and interrupt; an event wins over a clear in the same cycle
+  // events and interrupt
   assign events_clear = (write_accept & (write_addr == 7'(EVENTS))) ? write_data[1:0] : 2'b00;
   assign events_next  = (events & ~events_clear) | {ev_drop, ev_done};
   assign irq_enable   = staging[IRQ_ENABLE][1:0];

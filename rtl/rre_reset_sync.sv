@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assert, release after two edges
+// Reset synchronizer with asynchronous assert and release after two edges
 module rre_reset_sync (
   input  logic clk,
   input  logic rst_in_n,

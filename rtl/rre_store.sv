@@ -1,8 +1,8 @@
-// Round store: two sets of four SRAM macros, one filling and one processing.
-// The fill-select flop starts on set 0 and toggles on every take. Fill writes
-// go to port 0 of the fill set, and the engine reads port 1 and writes port 0
-// of the other set. Engine read data is registered here, so it is valid two
-// cycles after the request.
+// The round store holds two sets of four SRAM macros, one filling and one
+// processing. The fill-select flop starts on set 0 and toggles on every take.
+// Fill writes go to port 0 of the fill set, and the engine reads port 1 and
+// writes port 0 of the other set. Engine read data is registered here and is
+// valid two cycles after the request.
 module rre_store (
   input  logic        clk,
   input  logic        rst_n,
