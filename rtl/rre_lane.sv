@@ -1,9 +1,9 @@
 // One correlation lane. During a pass it sums conj(T[k]) * r over the eight
-// taps of a group, one tap a cycle, and holds the sum for one cycle after the
-// last tap. Between passes it forms single products for the amplitude and the
-// scaled template, which leave after the second multiplier stage without
-// touching the accumulator. The lane always forms conj(T) * r, so the tap
-// fetch passes -TQ where the scaling needs T * r.
+// taps of a group, one tap a cycle: the first multiplier stage forms 9 x 8-bit
+// partial products, the second the four real products, and the accumulator
+// adds the complex sum in a third. Between passes the same stages form the
+// single products of the amplitude and the scaled template, which leave after
+// the second stage. A result register holds each group sum for the peak unit.
 module rre_lane (
   input  logic               clk,
   input  logic               rst_n,
@@ -19,11 +19,13 @@ module rre_lane (
   input  logic signed [15:0] r_i,
   input  logic signed [15:0] r_q,
 
-  // single product, three cycles after the operation
-  output logic signed [31:0] product_i,
-  output logic signed [31:0] product_q,
+  // real products, three cycles after the operation
+  output logic signed [31:0] product_ti_ri,
+  output logic signed [31:0] product_tq_rq,
+  output logic signed [31:0] product_ti_rq,
+  output logic signed [31:0] product_tq_ri,
 
-  // group sum, four cycles after the last operation of the group
+  // group sum, five cycles after the last operation of the group
   output logic               sum_valid,
   output logic signed [35:0] sum_i,
   output logic signed [35:0] sum_q
@@ -43,30 +45,55 @@ module rre_lane (
   logic               partial_accumulate;
   logic               partial_first;
   logic               partial_last;
-  logic signed [24:0] ti_ri_high;
-  logic signed [24:0] ti_ri_low;
-  logic signed [24:0] tq_rq_high;
-  logic signed [24:0] tq_rq_low;
-  logic signed [24:0] ti_rq_high;
-  logic signed [24:0] ti_rq_low;
-  logic signed [24:0] tq_ri_high;
-  logic signed [24:0] tq_ri_low;
+  logic [3:0][65:0]   partial;
   logic               partial_clk;
 
-  logic signed [31:0] ti_ri;
-  logic signed [31:0] tq_rq;
-  logic signed [31:0] ti_rq;
-  logic signed [31:0] tq_ri;
-  logic               term_valid;
-  logic               term_accumulate;
-  logic               term_first;
-  logic               term_last;
-  logic signed [31:0] term_i;
-  logic signed [31:0] term_q;
-  logic               term_clk;
+  logic               product_valid;
+  logic               product_accumulate;
+  logic               product_first;
+  logic               product_last;
+  logic               product_clk;
 
   logic               sum_enable;
+  logic [19:0]        low_next_i;
+  logic [19:0]        low_next_q;
+  logic [17:0]        high_next_i;
+  logic [17:0]        high_next_q;
+  logic [17:0]        low_i;
+  logic [17:0]        low_q;
+  logic [1:0]         carry_i;
+  logic [1:0]         carry_q;
+  logic [17:0]        high_i;
+  logic [17:0]        high_q;
+  logic [31:0]        minus_tq_ri;
   logic               sum_clk;
+  logic               resolve;
+  logic               result_clk;
+
+  // The four partial products of t * r, with t split into a signed high part
+  // and an unsigned low byte, and r into a signed high byte and an unsigned
+  // low byte, packed as {high x high, high x low, low x high, low x low}.
+  function automatic logic [65:0] partials(input logic signed [16:0] t, input logic signed [15:0] r);
+    logic signed [16:0] high_high;
+    logic signed [16:0] high_low;
+    logic signed [15:0] low_high;
+    logic        [15:0] low_low;
+    high_high = $signed(t[16:8]) * $signed(r[15:8]);
+    high_low  = $signed(t[16:8]) * $signed({1'b0, r[7:0]});
+    low_high  = $signed({1'b0, t[7:0]}) * $signed(r[15:8]);
+    low_low   = t[7:0] * r[7:0];
+    return {high_high, high_low, low_high, low_low};
+  endfunction
+
+  // the real product from its partial products
+  function automatic logic [31:0] whole(input logic [65:0] parts);
+    logic signed [16:0] high_high;
+    logic signed [16:0] high_low;
+    logic signed [15:0] low_high;
+    logic        [15:0] low_low;
+    {high_high, high_low, low_high, low_low} = parts;
+    return (32'(high_high) <<< 16) + (32'(high_low) <<< 8) + (32'(low_high) <<< 8) + {16'd0, low_low};
+  endfunction
 
   // operand registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,8 +121,7 @@ module rre_lane (
     operand_r_q        <= r_q;
   end
 
-  // Multiplier stage 1. Each r is split into a signed high byte and an
-  // unsigned low byte, so every partial product is 17 x 8 bits.
+  // multiplier stage 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
@@ -115,50 +141,53 @@ module rre_lane (
     partial_accumulate <= operand_accumulate;
     partial_first      <= operand_first;
     partial_last       <= operand_last;
-    ti_ri_high         <= operand_t_i * $signed(operand_r_i[15:8]);
-    ti_ri_low          <= operand_t_i * $signed({1'b0, operand_r_i[7:0]});
-    tq_rq_high         <= operand_t_q * $signed(operand_r_q[15:8]);
-    tq_rq_low          <= operand_t_q * $signed({1'b0, operand_r_q[7:0]});
-    ti_rq_high         <= operand_t_i * $signed(operand_r_q[15:8]);
-    ti_rq_low          <= operand_t_i * $signed({1'b0, operand_r_q[7:0]});
-    tq_ri_high         <= operand_t_q * $signed(operand_r_i[15:8]);
-    tq_ri_low          <= operand_t_q * $signed({1'b0, operand_r_i[7:0]});
+    partial[0]         <= partials(operand_t_i, operand_r_i);
+    partial[1]         <= partials(17'(operand_t_q), operand_r_q);
+    partial[2]         <= partials(operand_t_i, operand_r_q);
+    partial[3]         <= partials(17'(operand_t_q), operand_r_i);
   end
 
-  // multiplier stage 2, whole products and the complex sum
-  assign ti_ri = (32'(ti_ri_high) <<< 8) + 32'(ti_ri_low);
-  assign tq_rq = (32'(tq_rq_high) <<< 8) + 32'(tq_rq_low);
-  assign ti_rq = (32'(ti_rq_high) <<< 8) + 32'(ti_rq_low);
-  assign tq_ri = (32'(tq_ri_high) <<< 8) + 32'(tq_ri_low);
-
+  // multiplier stage 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term_valid <= 1'b0;
+      product_valid <= 1'b0;
     end else begin
-      term_valid <= partial_valid;
+      product_valid <= partial_valid;
     end
   end
 
-  rre_clock_gate u_term_gate (
+  rre_clock_gate u_product_gate (
     .clk     (clk),
     .enable  (partial_valid),
     .scan_en (scan_en),
-    .gclk    (term_clk)
+    .gclk    (product_clk)
   );
 
-  always_ff @(posedge term_clk) begin
-    term_accumulate <= partial_accumulate;
-    term_first      <= partial_first;
-    term_last       <= partial_last;
-    term_i          <= ti_ri + tq_rq;
-    term_q          <= ti_rq - tq_ri;
+  always_ff @(posedge product_clk) begin
+    product_accumulate <= partial_accumulate;
+    product_first      <= partial_first;
+    product_last       <= partial_last;
+    product_ti_ri      <= whole(partial[0]);
+    product_tq_rq      <= whole(partial[1]);
+    product_ti_rq      <= whole(partial[2]);
+    product_tq_ri      <= whole(partial[3]);
   end
 
-  assign product_i = term_i;
-  assign product_q = term_q;
+  // Accumulator, split at bit 18. The carry out of the low half enters the
+  // high half one cycle later, so no carry chain passes 18 bits, and the
+  // last carry is added as the sum moves to the result register. The Q part
+  // subtracts tq_ri as its complement plus one.
+  assign sum_enable  = product_valid & product_accumulate;
+  assign minus_tq_ri = ~product_tq_ri;
 
-  // accumulator
-  assign sum_enable = term_valid & term_accumulate;
+  assign low_next_i  = (product_first ? 20'd0 : {2'd0, low_i})
+                     + {2'd0, product_ti_ri[17:0]} + {2'd0, product_tq_rq[17:0]};
+  assign low_next_q  = (product_first ? 20'd0 : {2'd0, low_q})
+                     + {2'd0, product_ti_rq[17:0]} + {2'd0, minus_tq_ri[17:0]} + 20'd1;
+  assign high_next_i = (product_first ? 18'd0 : high_i + {16'd0, carry_i})
+                     + 18'($signed(product_ti_ri[31:18])) + 18'($signed(product_tq_rq[31:18]));
+  assign high_next_q = (product_first ? 18'd0 : high_q + {16'd0, carry_q})
+                     + 18'($signed(product_ti_rq[31:18])) + 18'($signed(minus_tq_ri[31:18]));
 
   rre_clock_gate u_sum_gate (
     .clk     (clk),
@@ -168,21 +197,35 @@ module rre_lane (
   );
 
   always_ff @(posedge sum_clk) begin
-    if (term_first) begin
-      sum_i <= 36'(term_i);
-      sum_q <= 36'(term_q);
+    low_i   <= low_next_i[17:0];
+    low_q   <= low_next_q[17:0];
+    carry_i <= low_next_i[19:18];
+    carry_q <= low_next_q[19:18];
+    high_i  <= high_next_i;
+    high_q  <= high_next_q;
+  end
+
+  // group sum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolve   <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
-      sum_i <= sum_i + 36'(term_i);
-      sum_q <= sum_q + 36'(term_q);
+      resolve   <= sum_enable & product_last;
+      sum_valid <= resolve;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= sum_enable & term_last;
-    end
+  rre_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (resolve),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    sum_i <= {high_i + {16'd0, carry_i}, low_i};
+    sum_q <= {high_q + {16'd0, carry_q}, low_q};
   end
 
 endmodule

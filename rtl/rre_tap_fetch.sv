@@ -23,6 +23,7 @@ module rre_tap_fetch #(
   input  logic                         correct_open,
   output logic                         read_idle,
   output logic                         write_idle,
+  output logic                         issue_idle,
 
   // template, entry k is {TQ[k], TI[k]}
   input  logic [7:0][31:0]             template_taps,
@@ -54,8 +55,10 @@ module rre_tap_fetch #(
   output logic [LANES-1:0][15:0]       lane_t_q,
   output logic [LANES-1:0][15:0]       lane_r_i,
   output logic [LANES-1:0][15:0]       lane_r_q,
-  input  logic [LANES-1:0][31:0]       product_i,
-  input  logic [LANES-1:0][31:0]       product_q,
+  input  logic [LANES-1:0][31:0]       product_ti_ri,
+  input  logic [LANES-1:0][31:0]       product_tq_rq,
+  input  logic [LANES-1:0][31:0]       product_ti_rq,
+  input  logic [LANES-1:0][31:0]       product_tq_ri,
 
   // first lag of the group whose last operation was issued most recently
   output logic [7:0]                   group_base,
@@ -98,7 +101,7 @@ module rre_tap_fetch #(
   logic                    data_valid;
   logic                    data_zero;
   logic                    data_hit;
-  logic [2:0]              data_index;
+  logic [31:0]             data_correction;
   logic [3:0]              data_entry;
   logic [1:0]              data_bank;
   logic [8:0]              data_addr;
@@ -132,6 +135,8 @@ module rre_tap_fetch #(
   logic [2:0]              scale_stage_valid;
   logic [2:0][1:0]         scale_stage_round;
   logic [ROUNDS-1:0]       table_clk;
+  logic [LANES-1:0][31:0]  scaled_i;
+  logic [LANES-1:0][31:0]  scaled_q;
 
   function automatic logic [15:0] sat16(input logic signed [16:0] value);
     if (value > 17'sd32767) begin
@@ -230,22 +235,22 @@ module rre_tap_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    delay_zero  <= request_zero;
-    delay_hit   <= request_hit;
-    delay_index <= request_index;
-    delay_entry <= request_entry;
-    delay_bank  <= rd_bank;
-    delay_addr  <= rd_addr;
-    data_zero   <= delay_zero;
-    data_hit    <= delay_hit;
-    data_index  <= delay_index;
-    data_entry  <= delay_entry;
-    data_bank   <= delay_bank;
-    data_addr   <= delay_addr;
+    delay_zero      <= request_zero;
+    delay_hit       <= request_hit;
+    delay_index     <= request_index;
+    delay_entry     <= request_entry;
+    delay_bank      <= rd_bank;
+    delay_addr      <= rd_addr;
+    data_zero       <= delay_zero;
+    data_hit        <= delay_hit;
+    data_correction <= table_entries[delay_index];
+    data_entry      <= delay_entry;
+    data_bank       <= delay_bank;
+    data_addr       <= delay_addr;
   end
 
-  // corrected tap
-  assign correction  = table_entries[data_index];
+  // corrected tap, with d[k] chosen a cycle ahead
+  assign correction  = data_correction;
   assign corrected_i = sat16(17'($signed(rd_data[15:0])) - 17'($signed(correction[15:0])));
   assign corrected_q = sat16(17'($signed(rd_data[31:16])) - 17'($signed(correction[31:16])));
 
@@ -340,6 +345,8 @@ module rre_tap_fetch #(
     end
   end
 
+  assign issue_idle = (issue_lag == 8'd0) && (issue_tap == 3'd0);
+
   // the reader is still in the pass whose first group is being issued
   assign slot_begin = correlate && (issue_lag == 8'd0) && (issue_tap == 3'd0) && !read_correct;
 
@@ -392,6 +399,14 @@ module rre_tap_fetch #(
     end
   end
 
+  // d = T * a from the lane's real products
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      scaled_i[lane] = product_ti_ri[lane] + product_tq_rq[lane];
+      scaled_q[lane] = product_ti_rq[lane] - product_tq_ri[lane];
+    end
+  end
+
   for (genvar round = 0; round < ROUNDS; round++) begin : g_table
     rre_clock_gate u_round_gate (
       .clk     (clk),
@@ -403,8 +418,8 @@ module rre_tap_fetch #(
     for (genvar lane = 0; lane < LANES; lane++) begin : g_entry
       if (lane + LANES * round < 8) begin : g_used
         always_ff @(posedge table_clk[round]) begin
-          table_entries[lane + LANES * round] <= {scale_down(product_q[lane][31:12]),
-                                                  scale_down(product_i[lane][31:12])};
+          table_entries[lane + LANES * round] <= {scale_down(scaled_q[lane][31:12]),
+                                                  scale_down(scaled_i[lane][31:12])};
         end
       end
     end
