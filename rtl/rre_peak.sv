@@ -1,5 +1,5 @@
 // Peak search over the group sums of the lanes. Each group's sums become
-// magnitudes in two stages, and one compare cycle then judges the lags whose
+// magnitudes in three stages, and one compare cycle then judges the lags whose
 // right-hand neighbour is known (the last lag of the previous group and all
 // but the last of this one) against the running maximum. Every new maximum
 // freezes the 17 magnitudes ending at its lag for the edge search. After the
@@ -53,10 +53,18 @@ module rre_peak #(
   logic [LANES-1:0]              negative_q;
   logic                          abs_clk;
 
-  // magnitude stage 2
+  // magnitude stage 2, larger part and half the smaller
+  logic                          order_valid;
+  logic [7:0]                    order_base;
+  logic [LANES-1:0][34:0]        larger;
+  logic [LANES-1:0][33:0]        half_smaller;
+  logic                          order_clk;
+
+  // magnitude stage 3
   logic                          magnitude_valid;
   logic [7:0]                    magnitude_base;
   logic [LANES-1:0][23:0]        magnitude;
+  logic [LANES-1:0]              eligible;
   logic                          magnitude_clk;
 
   // history of the 17 lags before the current group
@@ -74,7 +82,6 @@ module rre_peak #(
   logic [LANES-1:0][23:0]        position_m;
   logic [LANES-1:0][23:0]        position_next;
   logic [LANES-1:0][8:0]         position_lag;
-  logic [LANES-1:0]              eligible;
   logic [LANES-1:0]              candidate;
   logic [LANES-1:0]              wins;
   logic                          any_win;
@@ -118,6 +125,35 @@ module rre_peak #(
     return clear;
   endfunction
 
+  // |x| with the carry of the negation split at bit 18
+  function automatic logic [34:0] absolute(input logic [35:0] x);
+    logic [17:0] low;
+    logic [16:0] high;
+    if (!x[35]) begin
+      return x[34:0];
+    end
+    low  = ~x[17:0] + 18'd1;
+    high = ~x[34:18] + {16'd0, x[17:0] == 18'd0};
+    return {high, low};
+  endfunction
+
+  // a >= b by halves
+  function automatic logic at_least(input logic [34:0] a, input logic [34:0] b);
+    return (a[34:18] > b[34:18]) || ((a[34:18] == b[34:18]) && (a[17:0] >= b[17:0]));
+  endfunction
+
+  // (larger + half the smaller) >> 11, with the carry from the low 11 bits
+  // choosing between two sums of the upper bits
+  function automatic logic [23:0] magnitude_of(input logic [34:0] a, input logic [33:0] half_b);
+    logic        carry;
+    logic [23:0] high;
+    logic [23:0] high_plus;
+    carry     = ({1'b0, a[10:0]} + {1'b0, half_b[10:0]}) > 12'h7ff;
+    high      = a[34:11] + {1'b0, half_b[33:11]};
+    high_plus = a[34:11] + {1'b0, half_b[33:11]} + 24'd1;
+    return carry ? high_plus : high;
+  endfunction
+
   // magnitude stage 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,53 +173,65 @@ module rre_peak #(
   always_ff @(posedge abs_clk) begin
     abs_base <= group_base;
     for (int lane = 0; lane < LANES; lane++) begin
-      abs_i[lane]      <= sum_i[lane][35] ? 35'(-sum_i[lane]) : sum_i[lane][34:0];
-      abs_q[lane]      <= sum_q[lane][35] ? 35'(-sum_q[lane]) : sum_q[lane][34:0];
+      abs_i[lane]      <= absolute(sum_i[lane]);
+      abs_q[lane]      <= absolute(sum_q[lane]);
       negative_i[lane] <= sum_i[lane][35];
       negative_q[lane] <= sum_q[lane][35];
     end
   end
 
-  // magnitude stage 2, larger part plus half the smaller, in units of 2^11
+  // magnitude stage 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_valid <= 1'b0;
+    end else begin
+      order_valid <= abs_valid;
+    end
+  end
+
+  rre_clock_gate u_order_gate (
+    .clk     (clk),
+    .enable  (abs_valid),
+    .scan_en (scan_en),
+    .gclk    (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order_base <= abs_base;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (at_least(abs_i[lane], abs_q[lane])) begin
+        larger[lane]       <= abs_i[lane];
+        half_smaller[lane] <= abs_q[lane][34:1];
+      end else begin
+        larger[lane]       <= abs_q[lane];
+        half_smaller[lane] <= abs_i[lane][34:1];
+      end
+    end
+  end
+
+  // magnitude stage 3, and the guard test of the positions for the compare
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
     end else begin
-      magnitude_valid <= abs_valid;
+      magnitude_valid <= order_valid;
     end
   end
 
   rre_clock_gate u_magnitude_gate (
     .clk     (clk),
-    .enable  (abs_valid),
+    .enable  (order_valid),
     .scan_en (scan_en),
     .gclk    (magnitude_clk)
   );
 
   always_ff @(posedge magnitude_clk) begin
-    magnitude_base <= abs_base;
+    magnitude_base <= order_base;
     for (int lane = 0; lane < LANES; lane++) begin
-      magnitude[lane] <= magnitude_of(abs_i[lane], abs_q[lane]);
+      magnitude[lane] <= magnitude_of(larger[lane], half_smaller[lane]);
+      eligible[lane]  <= clear_of_found({1'b0, order_base} - 9'd1 + 9'(lane), found_valid, found_lags, guard);
     end
   end
-
-  // |c| stays below 2^34, so the sum fits in 35 bits
-  function automatic logic [23:0] magnitude_of(input logic [34:0] a, input logic [34:0] b);
-    logic [34:0] larger;
-    logic [33:0] half_smaller;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [34:0] total;
-    /* verilator lint_on UNUSEDSIGNAL */
-    if (a >= b) begin
-      larger       = a;
-      half_smaller = b[34:1];
-    end else begin
-      larger       = b;
-      half_smaller = a[34:1];
-    end
-    total = larger + {1'b0, half_smaller};
-    return total[34:11];
-  endfunction
 
   // compare cycle, where position p judges lag base - 1 + p
   always_comb begin
@@ -203,7 +251,6 @@ module rre_peak #(
       position_m[position]    = span[16 + position];
       position_next[position] = span[17 + position];
       position_lag[position]  = {1'b0, magnitude_base} - 9'd1 + 9'(position);
-      eligible[position]      = clear_of_found(position_lag[position], found_valid, found_lags, guard);
       candidate[position]     = ~position_lag[position][8]
                               & (position_lag[position] <= 9'd127)
                               & eligible[position]

@@ -30,10 +30,12 @@ module rre_timestamp (
   input  logic                m_res_tready
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     FRACTION,
+    THRESHOLD,
     WALK,
+    SETUP,
     DIVIDE,
     TIME_LOW,
     TIME_HIGH,
@@ -59,18 +61,19 @@ module rre_timestamp (
   logic [24:0]        fraction_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0]        fraction;
+  logic [7:0]         fraction_bits;
   logic [23:0]        threshold;
   logic [23:0]        threshold_next;
   logic [4:0]         walked;
   logic [4:0]         walk_limit;
-  logic [23:0]        walk_value;
-  logic [23:0]        walk_above;
+  logic [23:0]        low;
+  logic [23:0]        high;
   logic [6:0]         edge_lag;
   logic               clipped;
 
   // divider
   logic [23:0]        remainder;
-  logic [24:0]        doubled;
+  logic [24:0]        difference;
   logic [23:0]        divisor;
   logic [5:0]         quotient;
 
@@ -117,16 +120,22 @@ module rre_timestamp (
         FRACTION: begin
           step <= step + 3'd1;
           if (step == 3'd7) begin
-            state <= WALK;
+            state <= THRESHOLD;
           end
+        end
+        THRESHOLD: begin
+          state <= WALK;
         end
         WALK: begin
           if (walked == walk_limit) begin
             state <= TIME_LOW;
-          end else if (walk_value < threshold) begin
-            state <= DIVIDE;
-            step  <= 3'd0;
+          end else if (low < threshold) begin
+            state <= SETUP;
           end
+        end
+        SETUP: begin
+          state <= DIVIDE;
+          step  <= 3'd0;
         end
         DIVIDE: begin
           step <= step + 3'd1;
@@ -161,58 +170,63 @@ module rre_timestamp (
   );
 
   // P * EDGE_FRAC >> 8, low bit first
-  assign fraction_sum = {1'b0, fraction} + (edge_frac[step] ? {1'b0, peak} : 25'd0);
+  assign fraction_sum = {1'b0, fraction} + (fraction_bits[0] ? {1'b0, peak} : 25'd0);
 
+  // min(P, max(NOISE_THR, fraction)), with the three compares side by side
   always_comb begin
-    threshold_next = fraction_sum[24:1];
-    if (threshold_next < noise_thr) begin
-      threshold_next = noise_thr;
-    end
-    if (threshold_next > peak) begin
-      threshold_next = peak;
+    if (fraction < noise_thr) begin
+      threshold_next = (noise_thr > peak) ? peak : noise_thr;
+    end else begin
+      threshold_next = (fraction > peak) ? peak : fraction;
     end
   end
 
-  // walk back from lag Lp - 1 to max(0, Lp - 16)
-  assign walk_value = lags[5'd15 - walked];
-  assign walk_above = lags[5'd16 - walked];
-
-  // restoring division, one quotient bit a cycle
-  assign doubled = {remainder, 1'b0};
+  // restoring division, one quotient bit a cycle, where the sign of the
+  // difference is the compare
+  assign difference = {remainder, 1'b0} - {1'b0, divisor};
 
   always_ff @(posedge work_clk) begin
     if (job_start) begin
-      fraction   <= 24'd0;
-      walked     <= 5'd0;
-      clipped    <= 1'b0;
-      walk_limit <= (job_lag > 7'd16) ? 5'd16 : job_lag[4:0];
+      fraction      <= 24'd0;
+      fraction_bits <= edge_frac;
+      walked        <= 5'd0;
+      clipped       <= 1'b0;
+      walk_limit    <= (job_lag > 7'd16) ? 5'd16 : job_lag[4:0];
     end else begin
       case (state)
         FRACTION: begin
-          fraction <= fraction_sum[24:1];
-          if (step == 3'd7) begin
-            threshold <= threshold_next;
-          end
+          fraction      <= fraction_sum[24:1];
+          fraction_bits <= {1'b0, fraction_bits[7:1]};
         end
+        THRESHOLD: begin
+          threshold <= threshold_next;
+          low       <= lags[15];
+          high      <= lags[16];
+        end
+        // walk back from lag Lp - 1 to max(0, Lp - 16), with m(L) in low
         WALK: begin
           if (walked == walk_limit) begin
             clipped  <= 1'b1;
             edge_lag <= peak_lag - 7'(walk_limit);
-          end else if (walk_value < threshold) begin
-            edge_lag  <= peak_lag - 7'(walked);
-            remainder <= threshold - walk_value;
-            divisor   <= walk_above - walk_value;
-            quotient  <= 6'd0;
+          end else if (low < threshold) begin
+            edge_lag <= peak_lag - 7'(walked);
           end else begin
             walked <= walked + 5'd1;
+            high   <= low;
+            low    <= lags[4'(5'd14 - walked)];
           end
         end
+        SETUP: begin
+          remainder <= threshold - low;
+          divisor   <= high - low;
+          quotient  <= 6'd0;
+        end
         DIVIDE: begin
-          if (doubled >= {1'b0, divisor}) begin
-            remainder <= 24'(doubled - {1'b0, divisor});
+          if (!difference[24]) begin
+            remainder <= difference[23:0];
             quotient  <= {quotient[4:0], 1'b1};
           end else begin
-            remainder <= doubled[23:0];
+            remainder <= {remainder[22:0], 1'b0};
             quotient  <= {quotient[4:0], 1'b0};
           end
         end
