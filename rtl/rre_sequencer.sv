@@ -45,6 +45,7 @@ module rre_sequencer #(
   output logic                   correct_open,
   input  logic                   read_idle,
   input  logic                   write_idle,
+  input  logic                   issue_idle,
   input  logic                   slot_begin,
   output logic                   scale_valid,
   output logic                   scale_amplitude,
@@ -125,6 +126,8 @@ module rre_sequencer #(
   logic                 speculating;
   logic [6:0]           speculated_lag;
   logic                 found;
+  logic                 draining;
+  logic                 reported;
   logic                 decide_now;
   logic                 speculate_now;
   logic                 continue_now;
@@ -157,23 +160,26 @@ module rre_sequencer #(
   logic [15:0]          slot_longest_final;
   logic                 done_second;
 
-  // c >>> AMP_SHIFT, saturated to 16 bits, from |c| and its sign
+  // c >>> AMP_SHIFT, saturated to 16 bits, from |c| and its sign. A negative
+  // c shifts to -ceil(|c| / 2^s), so only the shifted value is negated.
   function automatic logic [15:0] amplitude_shift(
     input logic [34:0] magnitude,
     input logic        negative,
     input logic [4:0]  shift
   );
-    logic signed [35:0] value;
-    logic signed [35:0] shifted;
-    value   = negative ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
-    shifted = value >>> shift;
-    if (shifted > 36'sd32767) begin
-      return 16'h7fff;
+    logic [34:0] shifted;
+    logic        remainder;
+    logic        beyond;
+    shifted   = magnitude >> shift;
+    remainder = (magnitude & ~(35'h7ffffffff << shift)) != 35'd0;
+    beyond     = shifted[34:15] != 20'd0;
+    if (!negative) begin
+      return beyond ? 16'h7fff : {1'b0, shifted[14:0]};
     end
-    if (shifted < -36'sd32768) begin
+    if (beyond && (shifted[34:15] != 20'd1 || shifted[14:0] != 15'd0 || remainder)) begin
       return 16'h8000;
     end
-    return shifted[15:0];
+    return ~shifted[15:0] + {15'd0, !remainder};
   endfunction
 
   // product >>> 15, saturated to 16 bits
@@ -223,8 +229,9 @@ module rre_sequencer #(
 
   // pass results
   assign found         = result_peak > detect_thr;
-  assign decide_now    = result_valid && !decided && result_final;
-  assign speculate_now = result_valid && !decided && !result_final && !speculating
+  assign reported      = result_valid && !draining;
+  assign decide_now    = reported && !decided && result_final;
+  assign speculate_now = reported && !decided && !result_final && !speculating
                        && found && (decide_pass != 2'd3);
   assign continue_now  = found && (decide_pass != 2'd3);
   assign restart_now   = decide_now && continue_now && speculating && (result_lag != speculated_lag);
@@ -254,9 +261,11 @@ module rre_sequencer #(
   assign launch_slot  = next_valid ? next_slot : offer_slot;
   assign launch_pass  = next_valid ? next_pass : offer_pass;
 
-  // records still to be pushed before the decision of the pass about to start
+  // Records to be pushed up to the decision of the pass about to start, its
+  // own and the one of the pass being decided, which the count does not hold
+  // yet even when the decision pushes it in this cycle.
   assign records_owed = {3'd0, launch_pass != 2'd0}
-                      + {3'd0, (speculating || speculate_now) && (decide_pass != 2'd0)};
+                      + {3'd0, (decide_pass != 2'd0) && (speculating || speculate_now || decide_now)};
   assign record_room  = ({1'b0, record_count} + {1'b0, records_owed}) <= 5'd8;
 
   assign pass_start   = busy && launch_valid && read_idle && record_room;
@@ -329,7 +338,7 @@ module rre_sequencer #(
       end
 
       // the last report of a pass moves on to the next pass
-      if (result_valid && result_last) begin
+      if (reported && result_last) begin
         decided     <= 1'b0;
         speculating <= 1'b0;
         if (decide_now ? continue_now : continues) begin
@@ -346,9 +355,20 @@ module rre_sequencer #(
   single_offer: assert property (@(posedge clk) disable iff (!rst_n) !(next_valid && offer_valid));
   /* verilator lint_on SYNCASYNCNET */
 
-  // release after the last report of slot 15 and its write-backs
-  assign release_round = busy && finishing && !result_valid && decided == 1'b0 && read_idle && write_idle
-                       && !scaling;
+  // Release once slot 15 is decided, its last group issued and its
+  // write-backs done. After an early decision the pass's last report, which
+  // can only concern lag 128, is still on its way and is ignored.
+  assign release_round = busy && finishing && read_idle && write_idle && issue_idle && !scaling;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else if (release_round) begin
+      draining <= decided && !(reported && result_last);
+    end else if (result_valid && result_last) begin
+      draining <= 1'b0;
+    end
+  end
 
   // slot start time for the records
   always_ff @(posedge clk or negedge rst_n) begin
@@ -359,7 +379,7 @@ module rre_sequencer #(
     end else if (take) begin
       slot_time      <= cfg_slot_base;
       slot_time_high <= 1'b0;
-    end else if (result_valid && result_last && !(decide_now ? continue_now : continues)) begin
+    end else if (reported && result_last && !(decide_now ? continue_now : continues)) begin
       {slot_time_carry, slot_time[15:0]} <= {1'b0, slot_time[15:0]} + {1'b0, slot_pitch[15:0]};
       slot_time_high <= 1'b1;
     end else if (slot_time_high) begin
@@ -383,7 +403,8 @@ module rre_sequencer #(
       table_ready <= 1'b0;
     end else if (scaling) begin
       scale_step <= scale_step + 3'd1;
-      if (scale_step == 3'd3) begin
+      // a tap read now picks its table entry when the first round has landed
+      if (scale_step == 3'd4) begin
         table_ready <= 1'b1;
       end
       if (scale_step == 3'(2 + ROUNDS)) begin
