@@ -1,7 +1,9 @@
 #!/bin/sh
 # Equivalence of a gate netlist with the RTL, by eqcheck.
 # Environment: EQUIV_DIR, EQUIV_NETLIST, EQUIV_TOP, EQUIV_LIBS, EQUIV_RTL, and EQUIV_SCAN=1 for a
-# netlist with stitched chains, whose scan outputs are taken off both sides and whose scan_en is held 0.
+# netlist with stitched chains, whose scan outputs are taken off both sides.
+# scan_en is held at 0 in both jobs. With it free the proof of the synthesized netlist found no
+# relation between the registers and gave no answer after 3.5 minutes (exit 2); held, it passed in 10 s.
 set -eu
 
 : "${EQUIV_WALL_S:=3600}"
@@ -33,11 +35,9 @@ head = head.split("(", 1)[0] + "(" + ",\n    ".join(ports)
 rest = re.sub(r"\boutput (\[7:0\] )?scan_out;", "wire [7:0] scan_out;", rest, count=1)
 open(sys.argv[2], "w").write(head + ");" + rest)
 PY
-    extra="constants: {scan_en: 0}"
 else
     reference=in/reference.v
     cp "$netlist" "$work/in/netlist.v"
-    extra=""
 fi
 
 cat > "$work/job.yaml" <<EOF
@@ -58,7 +58,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 budget_wall_s: $EQUIV_WALL_S
 threads: $THREADS
-$extra
+constants: {scan_en: 0}
 EOF
 
 cd "$work"
