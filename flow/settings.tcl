@@ -27,9 +27,8 @@ set fp(tap_distance) 14
 # the pass-through slices stay at the south and north ends of the corridor
 set fp(slice_height) 300.0
 set fp(slices) {u_slice_in south u_slice_out north}
-# Macros of set A, by instance name. Left empty, the first half of the macros in natural name
-# order are set A, which holds while the store names its set before its bank.
-set fp(set_a_pattern) ""
+# macros of set A, by instance name (empty: the first half in natural name order)
+set fp(set_a_pattern) {u_store.u_set0_*}
 
 # pins: ports by pattern, edge and place on that edge
 set pins(layer_vertical) met2
