@@ -185,6 +185,9 @@ module tb_beas_rre;
   int          resume_index = 0;
   int          dropped_rounds = 0;
   int          finished_rounds = 0;
+  bit          sender_done = 1'b0;
+  bit          case_reset_done = 1'b0;
+  bit          first_access_done = 1'b0;
 
   // ---------------------------------------------------------------------------------------------
   // failure
@@ -775,9 +778,6 @@ module tb_beas_rre;
   // ---------------------------------------------------------------------------------------------
 
   int      cir_gap_percent = 0;
-  bit      sender_done = 1'b0;
-  bit      case_reset_done = 1'b0;
-  bit      first_access_done = 1'b0;
   int      sent_words = 0;
   realtime last_word_time = 0;
 
@@ -1656,9 +1656,36 @@ module tb_beas_rre;
     write_and_check(ADDR_IRQ_ENABLE, 32'h0, 4'hF);
   endtask
 
+  // DROP_COUNT stops at 65,535 and the event still sets
+  task automatic test_drop_saturation();
+    logic [31:0] drops;
+    int          remaining;
+    reg_write(ADDR_EVENTS, 32'h3, 4'hF);
+    reg_read(ADDR_DROP_COUNT, drops);
+    for (int index = 0; index < STREAM_MAX; index++) begin
+      stream_words[index] = {3'b000, 1'b1, 32'(index)};
+    end
+    stream_count = STREAM_MAX;
+    reset_domain = DOMAIN_NONE;
+    remaining = 32'hFFFE - drops;
+    while (remaining > 0) begin
+      send_words(0, remaining > STREAM_MAX ? STREAM_MAX : remaining);
+      remaining -= remaining > STREAM_MAX ? STREAM_MAX : remaining;
+    end
+    poll_register(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'hFFFE, 4000, "DROP_COUNT one below its limit");
+    send_words(0, 1);
+    poll_register(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'hFFFF, 4000, "DROP_COUNT at its limit");
+    reg_write(ADDR_EVENTS, 32'h3, 4'hF);
+    send_words(0, 100);
+    wait_core_cycles(200);
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF, "DROP_COUNT past its limit");
+    reg_expect(ADDR_EVENTS, 32'h2, "EVENTS after drops past the count's limit");
+    reg_write(ADDR_EVENTS, 32'h3, 4'hF);
+  endtask
+
   task automatic test_regs();
     reset_register_shadow();
-    start_watchdog(4_000_000.0);
+    start_watchdog(6_000_000.0);
     test_reset_values();
     test_read_back();
     test_strobes();
@@ -1672,6 +1699,7 @@ module tb_beas_rre;
     test_commit();
     test_events();
     test_event_clear_collision();
+    test_drop_saturation();
     check_register_file("at the end");
   endtask
 
@@ -1827,8 +1855,14 @@ module tb_beas_rre;
         end
       end
     end
-    $display("The take stops seeing a commit between offsets %0d and %0d clk_core cycles, after %0d trials",
-             early, late, deltas.size());
+    early = -1000;
+    late = 1000;
+    foreach (deltas[index]) begin
+      if (outcomes[index] == 1 && deltas[index] > early) early = deltas[index];
+      if (outcomes[index] == 0 && deltas[index] < late) late = deltas[index];
+    end
+    $display("In %0d trials a commit reached the take up to %0d clk_core cycles after the last word, and missed it from %0d on",
+             deltas.size(), early, late);
   endtask
 
   // ---------------------------------------------------------------------------------------------
