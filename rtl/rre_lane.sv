@@ -1,9 +1,9 @@
 // One correlation lane. During a pass it sums conj(T[k]) * r over the eight
-// taps of a group, one tap a cycle: the first multiplier stage forms 9 x 8-bit
-// partial products, the second the four real products, and the accumulator
-// adds the complex sum in a third. Between passes the same stages form the
-// single products of the amplitude and the scaled template, which leave after
-// the second stage. A result register holds each group sum for the peak unit.
+// taps of a group, one tap a cycle, with the multiplier in two stages (9 x 8-bit
+// partial products, then the four real products) and the accumulator in a
+// third. Between passes the same stages form the single products of the
+// amplitude and the scaled template, and a result register holds each group
+// sum for the peak unit.
 module rre_lane (
   input  logic               clk,
   input  logic               rst_n,

@@ -1,11 +1,10 @@
 // Peak search over the group sums of the lanes. Each group's sums become
-// magnitudes in three stages, and one compare cycle then judges the lags whose
-// right-hand neighbour is known (the last lag of the previous group and all
-// but the last of this one) against the running maximum. Every new maximum
-// freezes the 17 magnitudes ending at its lag for the edge search. After the
-// group holding lag 127 the result is reported. If lag 127 still waits for
+// magnitudes in three stages, and one compare cycle judges every lag whose
+// right neighbour is known against the running maximum, freezing the 17
+// magnitudes that end at each new maximum for the edge search. The result is
+// reported after the group holding lag 127, and when lag 127 still waits for
 // m(128) and could win, that report is provisional and the final one follows
-// after the next group.
+// a group later.
 module rre_peak #(
   parameter int LANES = 4
 ) (

@@ -1,11 +1,10 @@
 // Round, slot and pass control. A take copies the committed configuration
-// into shadows and starts slot 0. Each pass result from the peak unit decides
-// whether the slot goes on. A found responder starts its timestamp job, the
-// template scaling on the lanes and the next pass of the slot, and otherwise
-// the next slot follows. The next pass may start on a provisional result that
-// already clears the threshold, with reads held before the provisional peak
-// lag until the final result confirms it. The set is released once the last
-// pass of slot 15 has reported and its write-backs are done.
+// into shadows, and each pass result from the peak unit then either starts
+// the next pass of the slot, with its timestamp job and the template scaling,
+// or moves on to the next slot. A provisional result that already clears
+// DETECT_THR starts the next pass early, whose reads wait before that peak lag
+// until the final result confirms it. The set is released once slot 15 is
+// decided and its write-backs are done.
 module rre_sequencer #(
   parameter int LANES = 4
 ) (

@@ -1,12 +1,10 @@
-// Streams the residual taps of each pass from the process set through the
-// correction into a 16-entry tap window, writes corrected taps back, and
-// feeds the lanes. A tap is read, corrected two cycles later as its data
-// arrives and written back the cycle after, and the lanes take it from the
-// window once it is there. Reads run ahead of the lanes as far as the window
-// allows, also into the next pass, but never past the first corrected tap
-// before the sequencer opens the correction. Scaling operations from the
-// sequencer take the lanes in any cycle and hold the correlation for that
-// cycle, and their results load the correction table.
+// Streams the residual taps of each pass from the process set into a 16-entry
+// tap window that feeds the lanes. Each tap is corrected as its data arrives,
+// two cycles after the read, and written back the cycle after if the
+// correction changed it. Reads run ahead of the lanes, also into the next
+// pass, but stop at the first corrected tap until the sequencer opens the
+// correction. Scaling operations take the lanes in any cycle and load the
+// correction table with their results.
 module rre_tap_fetch #(
   parameter int LANES = 4
 ) (
