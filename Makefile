@@ -37,7 +37,7 @@ VIEWS := $(SRAM_LIB) $(SRAM_LEF)
 
 export TOP FLOW_DIR STAGE_DIR CELL_LIB TECH_LEF CELL_LEF DONT_USE_FILE TRACKS_FILE SRAM_LIB SRAM_LEF FUNC_SDC
 
-.PHONY: all ci synth synth-units floorplan place picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all ci synth synth-units floorplan place congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
 all: place
 
 $(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
@@ -104,6 +104,11 @@ $(eval $(call stage,3_place,$(STAGE_DIR)/2_3_pdn.odb,place))
 
 floorplan: $(STAGE_DIR)/2_3_pdn.odb
 place: $(STAGE_DIR)/3_place.odb
+
+# global routing of the placed design, for its congestion alone
+congestion: $(STAGE_DIR)/3_place.odb flow/congestion.tcl
+	FLOW_IN=$< $(PNR) -log $(FLOW_DIR)/congestion.log flow/congestion.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/congestion.log; exit 1; }
+	grep -E 'GRT-0(096|097|098|101|103|109|111)|overflow' $(FLOW_DIR)/congestion.log | tail -12
 
 # picture of the latest placed stage, for the documents
 PICTURE_DEF ?= $(STAGE_DIR)/3_place.def

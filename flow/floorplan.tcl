@@ -189,6 +189,10 @@ foreach {group edge anchor patterns} $pins(groups) {
         }
     }
     set end [expr {$begin + $length}]
+    if {$anchor eq "west_end"} {
+        # the pass-through pins stay within the corridor, at the least pitch if need be
+        set end [expr {min($end, $core_x + $fp(corridor))}]
+    }
     set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $begin $end]
     utl::info FLW 6 [format "pins %-10s %3d on %s %.1f-%.1f um" $group [llength $names] $edge $begin $end]
 }

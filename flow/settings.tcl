@@ -12,6 +12,8 @@ set route(signal_top) met4
 set route(clock_bottom) met3
 set route(clock_top) met4
 set route(power_top) met5
+# share of each layer's tracks kept back from global routing
+set route(adjustments) {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
 
 # floorplan
 set fp(utilization) 0.45
@@ -25,7 +27,7 @@ set fp(sram_top_pitch) 6.9
 set fp(sram_top_offset) 0.8
 set fp(tap_distance) 14
 # the pass-through slices stay at the south and north ends of the corridor
-set fp(slice_height) 300.0
+set fp(slice_height) 450.0
 set fp(slices) {u_slice_in south u_slice_out north}
 # macros of set A, by instance name (empty: the first half in natural name order)
 set fp(set_a_pattern) {u_store.u_set0_*}
@@ -33,7 +35,7 @@ set fp(set_a_pattern) {u_store.u_set0_*}
 # pins: ports by pattern, edge and place on that edge
 set pins(layer_vertical) met2
 set pins(layer_horizontal) met3
-set pins(pitch) 0.92
+set pins(pitch) 1.38
 set pins(groups) {
     cir       bottom centre          {s_cir_* clk_rx rst_rx_n}
     raw_entry bottom west_end        {s_raw_*}
@@ -59,7 +61,7 @@ set pdn(met5_pitch) 60.0
 set pdn(met5_offset) 20.0
 
 # placement
-set place(density) 0.60
+set place(density) 0.50
 set place(pad_left) 0
 set place(pad_right) 0
 set place(seed) 1
