@@ -64,6 +64,20 @@ proc report_stage {stage} {
     set paths [open $dir/hold_paths.txt w]
     puts $paths $text
     close $paths
+    # the worst endpoints, one path each, from start to end
+    set table [open $dir/worst_paths.tsv w]
+    puts $table "slack_ns\tstart\tend"
+    set found {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 60 -endpoint_path_count 1 -sort_by_slack] {
+        lappend found [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    foreach entry [lrange [lsort -real -index 0 $found] 0 59] {
+        lassign $entry slack start end
+        puts $table [format "%.3f\t%s\t%s" $slack $start $end]
+    }
+    close $table
+
     with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
     set checks [open $dir/electrical.txt w]
     puts $checks $text
