@@ -20,31 +20,94 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "clk_cfg", "period_ns": 26.667, "target_ns": 26.667},
-    {"port": "clk_rx", "period_ns": 16.026, "target_ns": 16.026},
-    {"port": "clk_fab", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 26.667,
+      "target_ns": 26.667
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 16.026,
+      "target_ns": 16.026
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_rx_n", "active": "low", "sync": false},
-    {"port": "rst_fab_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_beas_rre",
-    "files": ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/tb_stream_check.sv", "tb/tb_beas_rre.sv"],
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/tb_stream_check.sv",
+      "tb/tb_beas_rre.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=review", "+test=framing", "+test=rst_rx", "+test=rst_core", "+test=rst_cfg",
-                 "+test=rst_fab", "+test=fast", "+test=backpressure", "+test=regs", "+test=passthrough", "+test=config"]
+    "plusargs": [
+      "+test=workload",
+      "+test=review",
+      "+test=framing",
+      "+test=rst_rx",
+      "+test=rst_core",
+      "+test=rst_cfg",
+      "+test=rst_fab",
+      "+test=fast",
+      "+test=backpressure",
+      "+test=regs",
+      "+test=passthrough",
+      "+test=config"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rre_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/beas_rre_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/beas_rre_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
