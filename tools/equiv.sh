@@ -1,9 +1,5 @@
 #!/bin/sh
-# Equivalence of a gate netlist with the RTL, by eqcheck.
-# Environment: EQUIV_DIR, EQUIV_NETLIST, EQUIV_TOP, EQUIV_LIBS, EQUIV_RTL, and EQUIV_SCAN=1 for a
-# netlist with stitched chains, whose scan outputs are taken off both sides.
-# scan_en is held at 0 in both jobs. With it free the proof of the synthesized netlist found no
-# relation between the registers and gave no answer after 3.5 minutes (exit 2); held, it passed in 10 s.
+# Equivalence of a gate netlist with the RTL (EQUIV_DIR, EQUIV_NETLIST, EQUIV_TOP, EQUIV_LIBS, EQUIV_RTL, EQUIV_SCAN)
 set -eu
 
 : "${EQUIV_WALL_S:=3600}"
@@ -21,6 +17,7 @@ for lib in $EQUIV_LIBS; do
     lib_flags="$lib_flags --lib $lib"
 done
 
+# stitched chains: scan outputs come off both sides
 if [ "$EQUIV_SCAN" = 1 ]; then
     gatesyn ref --top "$EQUIV_TOP" $lib_flags --remove-port scan_out --threads "$THREADS" \
         --findings "$work/in/reference_scan.v.findings" -o "$work/in/reference_scan.v" $EQUIV_RTL
@@ -40,6 +37,8 @@ else
     cp "$netlist" "$work/in/netlist.v"
 fi
 
+# scan_en is held at 0. With it free the proof of the synthesized netlist found no relation
+# between the registers and gave no answer after 3.5 minutes (exit 2), and held it passed in 10 s.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['$reference', '$reference.boxes']

@@ -1,4 +1,4 @@
-# Synthesis of beas_rre; the Makefile passes files and folders through the environment
+# Synthesis of beas_rre, with files and folders from the Makefile
 
 set top $::env(SYNTH_TOP)
 set report_dir $::env(SYNTH_REPORT_DIR)

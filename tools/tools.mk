@@ -12,7 +12,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = $(GATESYN) --run-record $(FLOW_DIR)/synth.record.json $(SYNTH_SCRIPT)
 SYNTH_UNITS = $(GATESYN) $(SYNTH_SCRIPT)
 
-# place and route; the flow scripts take OpenROAD commands only
+# place and route, with the flow's OpenROAD scripts
 PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOK := $(abspath tools/pnr_hook.tcl)
 
