@@ -1,4 +1,4 @@
-# beas_rre, constraints shared by the func and shift modes; sourced after the clocks and case analysis
+# beas_rre, constraints of both modes, sourced after the clocks and case analysis
 
 # boundary: every port is driven by a buf_4 and loaded with 20 fF
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
