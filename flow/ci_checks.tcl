@@ -1,5 +1,4 @@
-# CI checks on the placed design: constraints, macros, placement and the power grid. Every check
-# that fails or can't run ends the session with an error.
+# CI checks on the placed design
 
 source [file join [file dirname [info script]] common.tcl]
 read_views
@@ -9,8 +8,8 @@ estimate_parasitics -placement
 
 set failures {}
 
-# The next link of a chain from a net: the scan flop whose SCD it drives, through buffers and
-# inverters; or the end at the chain's scan_out.
+# The next link of a chain from a net, which is the scan flop whose SCD it drives (through
+# buffers and inverters) or the chain's scan_out.
 proc chain_step {net chain} {
     if {$net eq "NULL"} {
         return {open {}}
@@ -170,6 +169,7 @@ if {$mode eq "func"} {
     }
 }
 
+# a check that fails or can't run ends the session with an error
 if {[llength $failures]} {
     utl::error FLW 40 "ci_checks: [llength $failures] failures in $mode"
 }

@@ -1,4 +1,4 @@
-# Global routing of the placed design, to read congestion; nothing is saved
+# Global routing of the placed design for its congestion, saved nowhere
 
 source [file join [file dirname [info script]] common.tcl]
 read_views

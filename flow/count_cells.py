@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Cells and area of a gate netlist by top-level unit.
-
-A cell belongs to the unit named by the first part of its path, whether the netlist keeps the
-units as modules or is flat with dotted names. Cells of the top itself count as (top).
-"""
+"""Cells and area of a gate netlist by top-level unit."""
 import argparse
 import re
 import sys
@@ -73,6 +69,7 @@ def main():
     if args.top not in modules:
         sys.exit(f"count_cells: no module {args.top} in {args.netlist}")
 
+    # a cell belongs to the unit that its path begins with, in kept modules or dotted flat names
     units = defaultdict(lambda: defaultdict(int))
     cache = {}
     for kind, label in modules[args.top]:

@@ -1,4 +1,4 @@
-# Floorplan: die, rows, tracks, macros, taps and pins
+# Floorplan of beas_rre
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage

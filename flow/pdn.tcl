@@ -1,5 +1,4 @@
-# Power grid: met1 rails, met4 straps over the cell area, met5 straps across the die joined to
-# each SRAM's met4 ring; the met5 ends on the west and east edges are the supply pins
+# Power grid
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage
@@ -17,6 +16,7 @@ global_connect
 
 set_voltage_domain -name Core -power $power -ground $ground
 
+# The met5 strap ends on the west and east edges are the supply pins.
 define_pdn_grid -name core -voltage_domains Core -pins met5
 add_pdn_stripe -grid core -layer met1 -width $pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer met4 -width $pdn(met4_width) -pitch $pdn(met4_pitch) -offset $pdn(met4_offset)

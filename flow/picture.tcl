@@ -5,7 +5,7 @@ read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
 read_def $::env(FLOW_DEF)
 
-# cells and macros over the pins; the grid, rails and taps would cover them
+# The grid, rails and taps would cover the cells, so they are hidden.
 set hidden {Nets/Power Nets/Ground Instances/Physical/Welltap Layers/met1 Layers/met4 Layers/met5
     Layers/via Layers/via3 Layers/via4 Layers/li1 Layers/mcon}
 set options {}

@@ -1,4 +1,4 @@
-# Placement: a first global placement, scan chains by location, repair, detailed placement
+# Placement of beas_rre
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -10,7 +10,7 @@ global_placement -skip_io -density $place(density) -pad_left $place(pad_left) -p
 
 stitch_chains
 
-# port buffers, then slew, load and fan-out repair; scan_en gets its buffer tree here
+# port buffers and electrical repair, which gives scan_en its buffer tree
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -1,5 +1,4 @@
-# Scan chains by location, one clock domain per chain. Sourced by place.tcl once the flops have
-# places; the scan flops come from scan_swap.tcl with SCD and SCE still open.
+# Scan chains by location, sourced by place.tcl
 
 proc scan_flops_of {clock {edge -clock}} {
     set flops {}

@@ -1,5 +1,4 @@
-# Scan flops: each flop becomes its scan twin with D, Q, clock and reset kept; SCD and SCE stay
-# open until the chains are stitched after the first global placement
+# Scan flops in place of the flops, after the floorplan
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage
@@ -37,6 +36,7 @@ proc replace_master {inst master} {
     $twin rename $name
 }
 
+# SCD and SCE stay open until the chains are stitched in placement.
 set swapped {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan of beas_rre.
-
-Checks utilization, the two SRAM stacks (sides, orientation, channels, keep-outs and the grid of
-their top edges), the side and place of each pin group, and the routing layers. Exits 1 on any
-miss and 2 if an input can't be read. With --turn-macro it only writes a copy of the DEF with the
-first macro turned, which the check must refuse.
-"""
+"""Holds a placed DEF and the flow's settings to the floorplan of beas_rre."""
 import argparse
 import re
 import subprocess
@@ -123,7 +117,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for sizes")
-    parser.add_argument("--turn-macro", metavar="OUT")
+    parser.add_argument("--turn-macro", metavar="OUT",
+                        help="only write a copy of the DEF with the first macro turned, for the check to refuse")
     parser.add_argument("--utilization-tolerance", type=float, default=0.05)
     args = parser.parse_args()
 
