@@ -1,6 +1,6 @@
 run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,cells
-001,2026-12-22,822750c,placement (stand-in netlist),-4.876,-75.947,0.297,0.0966,not routed,49651,5022
-002,2026-12-22,694092f,placement (first RTL),-0.878,-30.511,0.278,0.0964,not routed,471282,37534
-003,2026-12-22,ead8a6e,placement with setup repair,0.318,0.000,0.333,0.0964,not routed,482184,39032
+001,2026-12-22,822750c,placement (stand-in netlist),-4.876,-75.947,0.297,not measured,not routed,49651,5022
+002,2026-12-22,694092f,placement (first RTL),-0.878,-30.511,0.278,not measured,not routed,471282,37534
+003,2026-12-22,ead8a6e,placement with setup repair,0.318,0.000,0.333,not measured,not routed,482184,39032
 004,2026-12-22,3c7d2ac,placement with setup repair,0.273,0.000,0.304,10 gcell edges,not routed,483989,39530
 005,2026-12-22,0332d80,early sign-off on the placed design,0.273,0.000,0.304,10 gcell edges,not routed,483989,39530
