@@ -17,12 +17,18 @@ export PDK_ROOT FLOW_HOME
 KIT := $(PDK_ROOT)/sky130A
 CELL_DIR := $(KIT)/libs.ref/sky130_fd_sc_hd
 CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_TYPICAL := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CELL_LIB_FAST := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
 DONT_USE_FILE := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
 TRACKS_FILE := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR := $(KIT)/libs.ref/sky130_sram_macros
+RC_RULES := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A
+RC_RULES_MAX := $(RC_RULES).max.calibre
+RC_RULES_NOM := $(RC_RULES).nom.calibre
+RC_RULES_MIN := $(RC_RULES).min.calibre
 
 # run-time views of the SRAM
 SRAM_LIB := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
@@ -35,9 +41,13 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/beas_rre_common.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl flow/report.tcl
 VIEWS := $(SRAM_LIB) $(SRAM_LEF)
 
-export TOP FLOW_DIR STAGE_DIR CELL_LIB TECH_LEF CELL_LEF DONT_USE_FILE TRACKS_FILE SRAM_LIB SRAM_LEF FUNC_SDC
+# wire estimates by corner after placement
+LAYER_RC := $(FLOW_DIR)/layer_rc.tcl
 
-.PHONY: all ci synth synth-units floorplan place congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
+export TOP FLOW_DIR STAGE_DIR CELL_LIB TECH_LEF CELL_LEF DONT_USE_FILE TRACKS_FILE SRAM_LIB SRAM_LEF FUNC_SDC
+export CELL_LIB_TYPICAL CELL_LIB_FAST RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN LAYER_RC
+
+.PHONY: all ci synth synth-units floorplan place cts congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
 all: place
 
 $(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
@@ -89,8 +99,8 @@ $(FLOW_DIR)/synth_units/units.txt: $(FLOW_DIR)/synth.sum
 
 # layout stages, each from the checkpoint before it
 define stage
-$(FLOW_DIR)/$(1).sum: FORCE $(2) $(VIEWS) | $(FLOW_DIR)
-	@flow/stamp.sh $$@ $(2) flow/$(3).tcl $(FLOW_COMMON) $(SDC_FILES) $(VIEWS)
+$(FLOW_DIR)/$(1).sum: FORCE $(2) $(4) $(VIEWS) | $(FLOW_DIR)
+	@flow/stamp.sh $$@ $(2) flow/$(3).tcl $(FLOW_COMMON) $(SDC_FILES) $(VIEWS) $(4)
 
 $(STAGE_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum | $(STAGE_DIR)
 	FLOW_IN=$(2) FLOW_OUT=$(STAGE_DIR)/$(1) \
@@ -104,6 +114,15 @@ $(eval $(call stage,3_place,$(STAGE_DIR)/2_3_pdn.odb,place))
 
 floorplan: $(STAGE_DIR)/2_3_pdn.odb
 place: $(STAGE_DIR)/3_place.odb
+
+$(LAYER_RC): flow/layer_rc.py $(RC_RULES_MAX) $(RC_RULES_NOM) $(RC_RULES_MIN) | $(FLOW_DIR)
+	python3 flow/layer_rc.py --corner slow=$(RC_RULES_MAX) --corner typical=$(RC_RULES_NOM) \
+	    --corner fast=$(RC_RULES_MIN) > $@.tmp
+	mv $@.tmp $@
+
+$(eval $(call stage,4_cts,$(STAGE_DIR)/3_place.odb,cts,$(LAYER_RC)))
+
+cts: $(STAGE_DIR)/4_cts.odb
 
 # global routing of the placed design, for its congestion alone
 congestion: $(STAGE_DIR)/3_place.odb flow/congestion.tcl

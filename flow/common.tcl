@@ -10,9 +10,25 @@ proc read_views {} {
     read_liberty $::env(SRAM_LIB)
 }
 
+# Timing corners after placement: each has its own cell Liberty, and the SRAM's typical view.
+proc read_corner_views {corners} {
+    define_corners {*}$corners
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    read_lef $::env(SRAM_LEF)
+    foreach corner $corners {
+        read_liberty -corner $corner $::env([dict get $::corner_lib $corner])
+        read_liberty -corner $corner $::env(SRAM_LIB)
+    }
+}
+
 # the previous stage: a netlist after synthesis, a database after that
-proc load_stage {} {
-    read_views
+proc load_stage {{corners {}}} {
+    if {[llength $corners]} {
+        read_corner_views $corners
+    } else {
+        read_views
+    }
     set input $::env(FLOW_IN)
     if {[file extension $input] eq ".v"} {
         read_verilog $input
@@ -21,7 +37,11 @@ proc load_stage {} {
         read_db $input
     }
     read_constraints
-    set_parasitics_model
+    if {[llength $corners]} {
+        set_corner_parasitics $corners
+    } else {
+        set_parasitics_model
+    }
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_layers
     }
@@ -38,6 +58,32 @@ proc set_parasitics_model {} {
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     set_wire_rc -signal -layers {met2 met3}
     set_wire_rc -clock -layers {met3 met4}
+}
+
+# Wire estimates by corner from the kit's extraction rules (build/flow/layer_rc.tcl): the slow
+# corner takes the maximum, the fast one the minimum. Vias keep the platform's values.
+proc set_corner_parasitics {corners} {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set layer_rc {}
+    source $::env(LAYER_RC)
+    foreach corner $corners {
+        dict for {layer values} [dict get $layer_rc $corner] {
+            lassign $values resistance capacitance
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+        }
+        set_wire_rc -corner $corner -signal -layers {met2 met3}
+        set_wire_rc -corner $corner -clock -layers {met3 met4}
+    }
+}
+
+# parasitics of the routed wires, extracted with each corner's rules
+proc extract_corners {corners} {
+    foreach corner $corners {
+        set spef $::env(FLOW_DIR)/[file tail $::env(FLOW_OUT)].$corner.spef
+        extract_parasitics -ext_model_file $::env([dict get $::corner_rules $corner])
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
 }
 
 proc set_layers {} {
@@ -85,4 +131,40 @@ proc scan_twin {name} {
         return ${library}s$kind
     }
     return ""
+}
+
+# Clock pins of the registers of a clock, as the tree's sinks: macros and clock gates are left out.
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Latency of a rising clock edge at a pin, midway between early and late, at one corner; empty
+# where the clock does not reach the pin.
+proc clock_pin_latency {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean_latency {pins clock corner} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set latency [clock_pin_latency $pin $clock $corner]
+        if {$latency eq ""} continue
+        set total [expr {$total + $latency}]
+        incr count
+    }
+    if {!$count} {
+        return ""
+    }
+    expr {$total / $count}
 }

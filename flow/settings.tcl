@@ -6,6 +6,11 @@ set kit(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
 set kit(tie_cell) sky130_fd_sc_hd__conb_1
 set kit(sram) sky130_sram_2kbyte_1rw1r_32x512_8
 
+# timing corners after placement, by the variables that name their cell Liberty and RC rules
+set corner_lib {slow CELL_LIB fast CELL_LIB_FAST typical CELL_LIB_TYPICAL}
+set corner_rules {slow RC_RULES_MAX fast RC_RULES_MIN typical RC_RULES_NOM}
+set corners(flow) {slow fast}
+
 # routing: signals on met1 to met4, met5 carries power only
 set route(signal_bottom) met1
 set route(signal_top) met4
@@ -69,3 +74,19 @@ set place(seed) 1
 set scan(chains) {clk_core {0 1 2 3 4} clk_cfg {5} clk_rx {6} clk_fab {7}}
 # the first flop of rre_sync, by name, beside those whose D comes from another domain
 set scan(first_stage_pattern) {*.first_stage*}
+
+# clock trees
+set cts(root_cell) sky130_fd_sc_hd__clkbuf_16
+set cts(cells) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(max_skew) 0.3
+# clk_core and clk_cfg run from their north pins down a trunk of these cells to the die centre:
+# one just inside the core below the pin, then one every trunk_pitch um, the last at the centre
+set cts(trunk_clocks) {clk_core clk_cfg}
+set cts(trunk_cell) sky130_fd_sc_hd__clkbuf_16
+set cts(trunk_inset) 15.0
+set cts(trunk_pitch) 1200.0
+# clk_cfg's trunk is lengthened by these cells until its mean arrival is this close to clk_core's
+set cts(delay_cell) sky130_fd_sc_hd__clkbuf_16
+set cts(pair_tolerance) 0.12
+# repair after the tree, at both corners
+set cts(hold_margin) 0.12
