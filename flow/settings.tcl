@@ -90,3 +90,18 @@ set cts(delay_cell) sky130_fd_sc_hd__clkbuf_16
 set cts(pair_tolerance) 0.12
 # repair after the tree, at both corners
 set cts(hold_margin) 0.12
+
+# global routing
+set grt(diode_cell) sky130_fd_sc_hd__diode_2
+set grt(antenna_margin) 30
+# decap before detailed routing: cell and capacitance in pF, and the total
+set grt(decap_cells) {sky130_fd_sc_hd__decap_12 0.042 sky130_fd_sc_hd__decap_8 0.028 sky130_fd_sc_hd__decap_6 0.020
+    sky130_fd_sc_hd__decap_4 0.014 sky130_fd_sc_hd__decap_3 0.010}
+set grt(decap_total) 100.0
+
+# detailed routing
+set drt(threads) 8
+set drt(or_seed) 0
+
+# fill
+set fill(cells) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
