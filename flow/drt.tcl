@@ -1,0 +1,20 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set ::clock_tree_built 1
+load_stage $corners(flow)
+set_propagated_clock [all_clocks]
+set_thread_count $drt(threads)
+
+set reports $::env(FLOW_DIR)/reports/route
+file mkdir $reports
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $route(signal_bottom) \
+    -top_routing_layer $route(signal_top) -or_seed $drt(or_seed) -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+# The database is written before extraction, which drops the router's patches.
+save_stage
+
+extract_corners $corners(flow)
+report_stage route
