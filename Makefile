@@ -47,7 +47,7 @@ LAYER_RC := $(FLOW_DIR)/layer_rc.tcl
 export TOP FLOW_DIR STAGE_DIR CELL_LIB TECH_LEF CELL_LEF DONT_USE_FILE TRACKS_FILE SRAM_LIB SRAM_LEF FUNC_SDC
 export CELL_LIB_TYPICAL CELL_LIB_FAST RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN LAYER_RC
 
-.PHONY: all ci synth synth-units floorplan place cts grt route congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all ci synth synth-units floorplan place cts grt route finish eco congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
 all: place
 
 $(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
@@ -126,9 +126,15 @@ $(eval $(call stage,5_1_grt,$(STAGE_DIR)/4_cts.odb,grt,$(LAYER_RC)))
 
 $(eval $(call stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,drt,$(LAYER_RC)))
 
+$(eval $(call stage,5_3_fill,$(STAGE_DIR)/5_2_route.odb,finish,$(LAYER_RC)))
+
+$(eval $(call stage,6_final,$(STAGE_DIR)/5_3_fill.odb,eco,$(LAYER_RC)))
+
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_2_route.odb
+finish: $(STAGE_DIR)/5_3_fill.odb
+eco: $(STAGE_DIR)/6_final.odb
 
 # global routing of the placed design, for its congestion alone
 congestion: $(STAGE_DIR)/3_place.odb flow/congestion.tcl

@@ -168,3 +168,28 @@ proc mean_latency {pins clock corner} {
     }
     expr {$total / $count}
 }
+
+# Checks of a finished layout: legal placement, a whole grid with every supply pin on it, and no
+# antenna violation. Each stops the stage.
+proc final_checks {} {
+    global pdn
+    check_placement -verbose
+    set unconnected 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr unconnected
+            }
+        }
+    }
+    if {$unconnected} {
+        utl::error FLW 140 "$unconnected supply pins are on no net"
+    }
+    foreach net [list $pdn(power_net) $pdn(ground_net)] {
+        check_power_grid -net $net
+    }
+    set antennas [check_antennas -report_file $::env(FLOW_DIR)/reports/[file tail $::env(FLOW_OUT)].antenna.rpt]
+    if {$antennas} {
+        utl::error FLW 141 "$antennas antenna violations"
+    }
+}

@@ -105,3 +105,8 @@ set drt(or_seed) 0
 
 # fill
 set fill(cells) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ECO on the routed design
+set eco(hold_margin) 0.05
+set eco(delay_cell) sky130_fd_sc_hd__dlygate4sd3_1
+set eco(max_rounds) 3

@@ -1,0 +1,126 @@
+# ECO on the filled, routed design: the last timing and electrical fixes, routed incrementally
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set ::clock_tree_built 1
+load_stage $corners(flow)
+set_propagated_clock [all_clocks]
+dont_use_cells
+set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
+
+set block [ord::get_db_block]
+set stem $::env(FLOW_DIR)/[file tail [file rootname $::env(FLOW_IN)]]
+foreach corner $corners(flow) {
+    read_spef -corner $corner $stem.$corner.spef
+}
+
+# what is left to fix: setup and hold misses, and slew, capacitance and fanout violators
+proc eco_faults {} {
+    set faults {}
+    if {[worst_slack -max] < 0} {
+        lappend faults [format "setup %.3f ns" [worst_slack -max]]
+    }
+    if {[worst_slack -min] < 0} {
+        lappend faults [format "hold %.3f ns" [worst_slack -min]]
+    }
+    with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+    if {[regexp {VIOLATED} $text]} {
+        lappend faults "electrical violators"
+    }
+    return $faults
+}
+
+proc hold_endpoints {} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        lappend pins [get_property $path endpoint]
+    }
+    return $pins
+}
+
+set faults [eco_faults]
+if {![llength $faults]} {
+    utl::info FLW 160 "nothing to fix: setup, hold and electrical limits are met"
+}
+set round 0
+while {[llength $faults] && $round < $eco(max_rounds)} {
+    incr round
+    utl::info FLW 161 "round $round: [join $faults {, }]"
+    remove_fillers
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $eco(hold_margin)
+
+    # endpoints that hold repair left get a delay cell each, in front of the pin
+    set index 0
+    foreach pin [hold_endpoints] {
+        insert_buffer -buffer_cell $eco(delay_cell) -load_pins [list [get_full_name $pin]] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        incr index
+    }
+    if {$index} {
+        utl::info FLW 162 "$index hold endpoints took a delay cell"
+    }
+
+    # Only new and resized cells move: the others are locked through legalization.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    global_connect
+
+    # the wires of every net on a changed cell are routed again
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 163 "[llength $changed] cells changed, [dict size $nets] nets routed again"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $route(signal_bottom) -top_routing_layer $route(signal_top) \
+        -or_seed $drt(or_seed) -verbose 1
+
+    filler_placement $fill(cells)
+    global_connect
+    extract_corners $corners(flow)
+    set faults [eco_faults]
+}
+if {[llength $faults]} {
+    utl::warn FLW 164 "left after $round rounds: [join $faults {, }]"
+}
+
+final_checks
+write_verilog $::env(FLOW_OUT).v
+save_stage
+
+extract_corners $corners(flow)
+report_stage final
