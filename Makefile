@@ -47,7 +47,7 @@ LAYER_RC := $(FLOW_DIR)/layer_rc.tcl
 export TOP FLOW_DIR STAGE_DIR CELL_LIB TECH_LEF CELL_LEF DONT_USE_FILE TRACKS_FILE SRAM_LIB SRAM_LEF FUNC_SDC
 export CELL_LIB_TYPICAL CELL_LIB_FAST RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN LAYER_RC
 
-.PHONY: all ci synth synth-units floorplan place cts grt route finish eco congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all ci ci-bench ci-model ci-early synth synth-units floorplan place cts grt route finish eco congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
 all: place
 
 $(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
@@ -156,7 +156,19 @@ check-floorplan-fails: $(STAGE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --turn-macro $(FLOW_DIR)/turned.def --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
 	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/turned.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
 
-ci: ci-flow
+# CI: the bench and its mutants, the model's own test, the flow through placement with its checks,
+# equivalence of the placed netlist and the early sign-off run on the placed layout
+SIGNOFF_CONFIG := signoff/beas_rre.toml
+ci: ci-bench ci-model ci-flow equiv-place ci-early
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-bench -j 8
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-early: $(STAGE_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_place.def --out build/signoff/ci-early
 
 # synthesis through placement, failing on open constraints, illegal macros and a broken grid
 ci-flow: $(STAGE_DIR)/3_place.odb
