@@ -52,9 +52,20 @@ module tb_beas_rre;
   localparam int READY_RANDOM = 1;
   localparam int READY_STRETCHES = 2;
 
+  // Stretches of back-pressure. A sparse one lets a record go now and then, so the record FIFO
+  // stays at its last free entry while the engine decides its passes.
+  localparam int STRETCH_HIGH = 0;
+  localparam int STRETCH_LOW = 1;
+  localparam int STRETCH_SPARSE = 2;
+
   // budgets with four lanes
   localparam int SLOT_BUDGET = 1100;
   localparam int ROUND_BUDGET = 17600;
+
+  // A pass takes at least 26 groups of eight cycles, its length with five lanes, the most that
+  // LANES allows. Every slot of the workload runs four passes.
+  localparam int PASS_LEAST = 26 * 8;
+  localparam int WORKLOAD_SLOT_LEAST = 4 * PASS_LEAST;
   localparam int TAPS_PER_ROUND = 2048;
   localparam int RESET_CYCLES = 5;
   localparam real DRIVE_DELAY_NS = 1.0;
@@ -189,20 +200,14 @@ module tb_beas_rre;
   bit          case_reset_done = 1'b0;
   bit          first_access_done = 1'b0;
 
-  // ---------------------------------------------------------------------------------------------
   // failure
-  // ---------------------------------------------------------------------------------------------
-
   task automatic fail(input string message);
     $display("BENCH FAIL %s (at %0t)", message, $realtime);
     $error("%s", message);
     $finish;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // clocks
-  // ---------------------------------------------------------------------------------------------
-
   // clk_cfg toggles in the same step as each clk_core rise, so both clocks share their edges
   task automatic run_core_clocks();
     forever begin
@@ -266,10 +271,7 @@ module tb_beas_rre;
     do @(negedge clk_core); while (clk_cfg !== 1'b0);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // resets
-  // ---------------------------------------------------------------------------------------------
-
   realtime rx_reset_time = 0;
   realtime core_reset_time = 0;
   realtime cfg_reset_time = 0;
@@ -282,7 +284,9 @@ module tb_beas_rre;
   int      fab_edges_after_reset = 0;
   int      fab_edge = 0;
 
-  // rising edges since each reset input last rose
+  // Rising edges since each reset input last rose. A port may become ready on the third edge at
+  // the earliest, so nothing transfers before the fourth. rst_core_n also holds the write side
+  // of the CIR FIFO in reset.
   always @(posedge clk_rx) begin
     rx_edges_after_rx_reset = rst_rx_n ? rx_edges_after_rx_reset + (rx_edges_after_rx_reset < 1000 ? 1 : 0) : 0;
     rx_edges_after_core_reset = rst_core_n ? rx_edges_after_core_reset + (rx_edges_after_core_reset < 1000 ? 1 : 0) : 0;
@@ -348,10 +352,7 @@ module tb_beas_rre;
     wait (!raw_reset_request);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // reset rules at the ports
-  // ---------------------------------------------------------------------------------------------
-
   int cir_stall_samples = 0;
 
   always @(negedge clk_rx) begin
@@ -361,8 +362,8 @@ module tb_beas_rre;
       end
       if (s_cir_tready === 1'b1
           && ((!rst_rx_n && $realtime > rx_reset_time) || (!rst_core_n && $realtime > core_reset_time)
-              || rx_edges_after_rx_reset < 2 || rx_edges_after_core_reset < 2)) begin
-        fail("s_cir_tready is high while the CIR FIFO is in reset or within two clk_rx edges of its release");
+              || rx_edges_after_rx_reset < 3 || rx_edges_after_core_reset < 3)) begin
+        fail("s_cir_tready is high while the CIR FIFO is in reset or too soon after its release");
       end
       if (s_cir_tvalid && s_cir_tready === 1'b0 && rst_rx_n && rst_core_n) begin
         cir_stall_samples++;
@@ -382,16 +383,13 @@ module tb_beas_rre;
         fail("s_raw_tready or m_raw_tvalid is unknown");
       end
       if ((s_raw_tready === 1'b1 || m_raw_tvalid === 1'b1)
-          && ((!rst_fab_n && $realtime > fab_reset_time) || fab_edges_after_reset < 2)) begin
-        fail("the pass-through is ready or valid while in reset or within two clk_fab edges of its release");
+          && ((!rst_fab_n && $realtime > fab_reset_time) || fab_edges_after_reset < 3)) begin
+        fail("the pass-through is ready or valid while in reset or before the third clk_fab edge after its release");
       end
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // stream protocol on the design's outputs
-  // ---------------------------------------------------------------------------------------------
-
   tb_stream_check #(.NAME("m_res"), .WIDTH(64)) u_res_check (
     .clk           (clk_core),
     .sample_enable (1'b1),
@@ -428,10 +426,7 @@ module tb_beas_rre;
     .data          ({s_axil_rresp, s_axil_rdata})
   );
 
-  // ---------------------------------------------------------------------------------------------
   // register map
-  // ---------------------------------------------------------------------------------------------
-
   function automatic bit is_template(input logic [7:0] address);
     return address >= ADDR_TEMPLATE0 && address <= ADDR_TEMPLATE7 && address[1:0] == 2'b00;
   endfunction
@@ -493,9 +488,7 @@ module tb_beas_rre;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // AXI4-Lite master
-  // ---------------------------------------------------------------------------------------------
 
   bit      axil_stalls = 1'b0;
   bit      hold_write_response = 1'b0;
@@ -603,10 +596,7 @@ module tb_beas_rre;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // register port monitor
-  // ---------------------------------------------------------------------------------------------
-
   int writes_waiting = 0;
   int reads_waiting = 0;
   bit irq_must_stay_low = 1'b0;
@@ -630,8 +620,8 @@ module tb_beas_rre;
     if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq})) begin
       fail("a handshake output of the register port or irq is unknown");
     end
-    if ((in_reset || cfg_edges_after_reset < 2) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
-      fail("the register port is ready during rst_cfg_n or within two clk_cfg edges of its release");
+    if ((in_reset || cfg_edges_after_reset < 3) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      fail("the register port is ready during rst_cfg_n or before the third clk_cfg edge after its release");
     end
     if (in_reset && (s_axil_bvalid || s_axil_rvalid || irq)) begin
       fail("a register response or irq is high during rst_cfg_n");
@@ -668,15 +658,12 @@ module tb_beas_rre;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // records
-  // ---------------------------------------------------------------------------------------------
-
   int      record_index = 0;
   int      ready_mode = READY_ALWAYS;
   int      backpressure_until = 0;
   int      stretch_left = 0;
-  bit      stretch_low = 1'b0;
+  int      stretch_kind = 0;
   int      result_stall_samples = 0;
   realtime last_record_time = 0;
   logic [63:0] alternate_records [0:EXPECT_MAX-1];
@@ -692,11 +679,19 @@ module tb_beas_rre;
           m_res_tready <= 1'b1;
         end else begin
           if (stretch_left == 0) begin
-            stretch_low = !stretch_low;
-            stretch_left = stretch_low ? $urandom_range(1500, 4000) : $urandom_range(20, 300);
+            stretch_kind = stretch_kind != STRETCH_HIGH ? STRETCH_HIGH : $urandom_range(STRETCH_LOW, STRETCH_SPARSE);
+            case (stretch_kind)
+              STRETCH_HIGH: stretch_left = $urandom_range(20, 300);
+              STRETCH_LOW: stretch_left = $urandom_range(1500, 4000);
+              default: stretch_left = $urandom_range(2000, 5000);
+            endcase
           end
           stretch_left--;
-          m_res_tready <= !stretch_low;
+          case (stretch_kind)
+            STRETCH_HIGH: m_res_tready <= 1'b1;
+            STRETCH_LOW: m_res_tready <= 1'b0;
+            default: m_res_tready <= $urandom_range(0, 199) == 0;
+          endcase
         end
       end
     endcase
@@ -773,9 +768,7 @@ module tb_beas_rre;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // CIR input
-  // ---------------------------------------------------------------------------------------------
 
   int      cir_gap_percent = 0;
   int      sent_words = 0;
@@ -897,10 +890,7 @@ module tb_beas_rre;
     first_access_done = 1'b1;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // pass-through
-  // ---------------------------------------------------------------------------------------------
-
   logic [128:0] raw_expected [$];
   int           raw_entry_edges [$];
   bit           raw_source_on = 1'b0;
@@ -1026,10 +1016,7 @@ module tb_beas_rre;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // case files
-  // ---------------------------------------------------------------------------------------------
-
   task automatic load_case(input string name);
     string folder;
     folder = {"tests/cases/", name, "/"};
@@ -1093,10 +1080,7 @@ module tb_beas_rre;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // waiting
-  // ---------------------------------------------------------------------------------------------
-
   task automatic wait_core_cycles(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask
@@ -1145,10 +1129,7 @@ module tb_beas_rre;
     join_none
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // case runs
-  // ---------------------------------------------------------------------------------------------
-
   task automatic run_case();
     int rounds;
     rounds = stream_count / TAPS_PER_ROUND + 2;
@@ -1244,27 +1225,31 @@ module tb_beas_rre;
     end
   endtask
 
-  // Reads PERF_SLOT_MAX and, for the workload, PERF_ROUND.
-  task automatic report_figures(input bit budget);
+  // PERF_SLOT_MAX and PERF_ROUND lie within the budget after a round, and are zero before any
+  task automatic report_figures(input bit workload);
     logic [31:0] slot_cycles;
     logic [31:0] round_cycles;
+    logic [31:0] rounds;
+    int          slot_least;
     reg_read(ADDR_PERF_SLOT_MAX, slot_cycles);
     reg_read(ADDR_PERF_ROUND, round_cycles);
-    if (slot_cycles[31:16] != 0 || round_cycles[31:20] != 0) begin
-      fail($sformatf("PERF_SLOT_MAX 0x%08h or PERF_ROUND 0x%08h has reserved bits set", slot_cycles, round_cycles));
-    end
+    reg_read(ADDR_ROUND_COUNT, rounds);
     $display("FIGURE slot_cycles %0d", slot_cycles);
-    if (budget) begin
+    if (workload) begin
       $display("FIGURE round_cycles %0d", round_cycles);
-      if (slot_cycles == 0 || round_cycles < slot_cycles) begin
-        fail($sformatf("PERF_SLOT_MAX %0d and PERF_ROUND %0d do not describe a finished round", slot_cycles, round_cycles));
-      end
-      if (slot_cycles > SLOT_BUDGET) begin
-        fail($sformatf("the longest slot took %0d clk_core cycles, over the budget of %0d", slot_cycles, SLOT_BUDGET));
-      end
-      if (round_cycles > ROUND_BUDGET) begin
-        fail($sformatf("the round took %0d clk_core cycles, over the budget of %0d", round_cycles, ROUND_BUDGET));
-      end
+    end
+    slot_least = workload ? WORKLOAD_SLOT_LEAST : PASS_LEAST;
+    if (rounds == 0 && (slot_cycles != 0 || round_cycles != 0)) begin
+      fail($sformatf("PERF_SLOT_MAX %0d and PERF_ROUND %0d before any round finished", slot_cycles, round_cycles));
+    end
+    if (rounds != 0 && (slot_cycles < slot_least || round_cycles < 16 * slot_least || round_cycles < slot_cycles)) begin
+      fail($sformatf("PERF_SLOT_MAX %0d and PERF_ROUND %0d are too short for the last round", slot_cycles, round_cycles));
+    end
+    if (slot_cycles > SLOT_BUDGET) begin
+      fail($sformatf("the longest slot took %0d clk_core cycles, over the budget of %0d", slot_cycles, SLOT_BUDGET));
+    end
+    if (round_cycles > ROUND_BUDGET) begin
+      fail($sformatf("the round took %0d clk_core cycles, over the budget of %0d", round_cycles, ROUND_BUDGET));
     end
   endtask
 
@@ -1322,10 +1307,7 @@ module tb_beas_rre;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // registers
-  // ---------------------------------------------------------------------------------------------
-
   // every listed register and a few unlisted offsets against the bench's copy
   task automatic check_register_file(input string what);
     logic [7:0] address;
@@ -1703,10 +1685,7 @@ module tb_beas_rre;
     check_register_file("at the end");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // configuration run
-  // ---------------------------------------------------------------------------------------------
-
   logic [39:0] second_cfg_words [0:CFG_MAX-1];
   logic [63:0] first_set_records [0:EXPECT_MAX-1];
   logic [63:0] second_set_records [0:EXPECT_MAX-1];
@@ -1865,10 +1844,7 @@ module tb_beas_rre;
              deltas.size(), early, late);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // pass-through run
-  // ---------------------------------------------------------------------------------------------
-
   task automatic wait_raw_beats(input int count);
     int limit;
     limit = raw_beats_out + count;
@@ -1924,10 +1900,7 @@ module tb_beas_rre;
              raw_beats_in, raw_beats_out, raw_beats_lost, raw_probes, raw_full_rate_samples);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // run
-  // ---------------------------------------------------------------------------------------------
-
   task automatic configure_run();
     case (test_name)
       "workload": begin
