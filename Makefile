@@ -13,6 +13,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # kit and open tools, where this machine keeps them
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 export PDK_ROOT FLOW_HOME
 KIT := $(PDK_ROOT)/sky130A
 CELL_DIR := $(KIT)/libs.ref/sky130_fd_sc_hd
@@ -130,11 +131,52 @@ $(eval $(call stage,5_3_fill,$(STAGE_DIR)/5_2_route.odb,finish,$(LAYER_RC)))
 
 $(eval $(call stage,6_final,$(STAGE_DIR)/5_3_fill.odb,eco,$(LAYER_RC)))
 
+# GDS from the final DEF, with the kit's cell layouts and the SRAM's
+CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
+LAYER_MAP := $(KIT)/libs.tech/klayout/tech/sky130A.map
+GDS_INPUTS = --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --map $(LAYER_MAP)
+
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(STAGE_DIR)/6_final.def $(GDS_INPUTS) --gds $(CELL_GDS) $(SRAM_GDS) \
+	    --out $@.tmp > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	mv $@.tmp $@
+	tail -1 $(FLOW_DIR)/gds.log
+
+# the merge must refuse a DEF whose macros have no layout
+gds-fails: $(STAGE_DIR)/6_final.odb
+	! $(PYTHON_EXE) flow/gds.py --def $(STAGE_DIR)/6_final.def $(GDS_INPUTS) --gds $(CELL_GDS) \
+	    --out $(FLOW_DIR)/no_sram.gds > $(FLOW_DIR)/gds_fails.log 2>&1
+	grep 'no layout for 1 cells: $(SRAM)' $(FLOW_DIR)/gds_fails.log
+
+# Hand-off views, one corner a session. Their constraints have no set_driving_cell, which would
+# count the port driver into every arc.
+HANDOFF_DIR := $(STAGE_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_SDC := $(HANDOFF_DIR)/sdc/beas_rre_func.sdc
+
+$(VIEW_SDC): $(SDC_FILES)
+	mkdir -p $(dir $@)
+	cp $(SDC_FILES) $(dir $@)
+	sed -i '/^set_driving_cell/d' $(dir $@)beas_rre_common.sdc
+	! grep -q set_driving_cell $(dir $@)*.sdc
+
+$(HANDOFF_DIR)/%.done: $(STAGE_DIR)/6_final.odb $(VIEW_SDC) flow/views.tcl $(LAYER_RC)
+	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) FLOW_IN=$< \
+	$(PNR) -log $(FLOW_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/views_$*.log; exit 1; }
+	touch $@
+
+views: $(VIEW_CORNERS:%=$(HANDOFF_DIR)/%.done)
+	mkdir -p $(HANDOFF_DIR)/sdc_flow
+	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc_flow/
+	ls $(HANDOFF_DIR)
+
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_2_route.odb
 finish: $(STAGE_DIR)/5_3_fill.odb
 eco: $(STAGE_DIR)/6_final.odb
+gds: $(STAGE_DIR)/6_final.gds
 
 # global routing of the placed design, for its congestion alone
 congestion: $(STAGE_DIR)/3_place.odb flow/congestion.tcl
