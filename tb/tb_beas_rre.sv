@@ -52,8 +52,8 @@ module tb_beas_rre;
   localparam int READY_RANDOM = 1;
   localparam int READY_STRETCHES = 2;
 
-  // Stretches of back-pressure. A sparse one lets a record go now and then, so the record FIFO
-  // stays at its last free entry while the engine decides its passes.
+  // Stretches of back-pressure. A sparse one lets a record go now and then, at a rate drawn for
+  // the stretch, so the record FIFO stays near its last free entry while passes are decided.
   localparam int STRETCH_HIGH = 0;
   localparam int STRETCH_LOW = 1;
   localparam int STRETCH_SPARSE = 2;
@@ -664,6 +664,7 @@ module tb_beas_rre;
   int      backpressure_until = 0;
   int      stretch_left = 0;
   int      stretch_kind = 0;
+  int      sparse_period = 200;
   int      result_stall_samples = 0;
   realtime last_record_time = 0;
   logic [63:0] alternate_records [0:EXPECT_MAX-1];
@@ -683,14 +684,17 @@ module tb_beas_rre;
             case (stretch_kind)
               STRETCH_HIGH: stretch_left = $urandom_range(20, 300);
               STRETCH_LOW: stretch_left = $urandom_range(1500, 4000);
-              default: stretch_left = $urandom_range(2000, 5000);
+              default: begin
+                stretch_left = $urandom_range(2000, 5000);
+                sparse_period = $urandom_range(4, 400);
+              end
             endcase
           end
           stretch_left--;
           case (stretch_kind)
             STRETCH_HIGH: m_res_tready <= 1'b1;
             STRETCH_LOW: m_res_tready <= 1'b0;
-            default: m_res_tready <= $urandom_range(0, 199) == 0;
+            default: m_res_tready <= $urandom_range(1, sparse_period) == 1;
           endcase
         end
       end
