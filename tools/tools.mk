@@ -23,4 +23,8 @@ EQUIV = tools/equiv.sh
 SIM = $(POPPY) sim
 SIM_VERILATE = $(POPPY) verilate
 
+# four-state run of one bench, cells without timing: $(call SIM_RUN,TOP) then the files
+SIM_THREADS ?= 4
+SIM_RUN = $(POPPY) sim --top $(1) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify
+
 export PNR_HOOK THREADS
