@@ -232,3 +232,48 @@ equiv-place: $(STAGE_DIR)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAGE_DIR)
+
+# Scan shift through the eight chains of the routed netlist (SCAN_NETLIST selects another), and a
+# copy with one chain broken, which the shift must refuse. Chain lengths come from the stitch
+# report in the placement log.
+DFT_DIR := build/dft
+SCAN_NETLIST ?= $(STAGE_DIR)/6_final.v
+STITCH_LOG := $(FLOW_DIR)/3_place.log
+CELL_MODELS := $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := tb/models/$(SRAM).v
+# Flops switch 1 ns after their clock, so that a clock buffer without delay can't race the data.
+CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=\#1
+SCAN_SHIFT = python3 scripts/scan_shift.py run --stitch-log $(STITCH_LOG) \
+	--sim "$(call SIM_RUN,tb_scan_shift) $(CELL_DEFINES)"
+SCAN_WORK = $(DFT_DIR)/shift/$(notdir $(basename $(SCAN_NETLIST)))
+
+.PHONY: scan-shift scan-shift-fails xcheck xcheck-fails
+scan-shift:
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift: $(SCAN_NETLIST) is missing"; exit 1; }
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) \
+	    $(CELL_MODELS) $(SRAM_MODEL) $(SCAN_NETLIST) tb/scan/tb_scan_shift.sv
+
+scan-shift-fails:
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift-fails: $(SCAN_NETLIST) is missing"; exit 1; }
+	python3 scripts/scan_shift.py break --netlist $(SCAN_NETLIST) --chain 3 --out $(DFT_DIR)/broken/netlist.v
+	! $(SCAN_SHIFT) --netlist $(DFT_DIR)/broken/netlist.v --work $(DFT_DIR)/broken \
+	    $(CELL_MODELS) $(SRAM_MODEL) $(DFT_DIR)/broken/netlist.v tb/scan/tb_scan_shift.sv
+	grep -E '^chain 3: .* FAIL$$' $(DFT_DIR)/broken/shift.log
+
+# Control outputs known after each reset, in the RTL and in the synthesized netlist, and a netlist
+# copy in which the flop behind m_raw_tvalid has no reset, which the check must refuse
+XCHECK = python3 scripts/xcheck.py run --sim "$(call SIM_RUN,tb_xcheck) $(CELL_DEFINES)"
+
+xcheck: $(STAGE_DIR)/1_synth.v
+	status=0; \
+	$(XCHECK) --name rtl --work $(DFT_DIR)/xcheck/rtl \
+	    $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES) tb/xcheck/tb_xcheck.sv || status=1; \
+	$(XCHECK) --name synth --work $(DFT_DIR)/xcheck/synth \
+	    $(CELL_MODELS) $(SRAM_MODEL) $< tb/xcheck/tb_xcheck.sv || status=1; \
+	exit $$status
+
+xcheck-fails: $(STAGE_DIR)/1_synth.v
+	python3 scripts/xcheck.py cut-reset --netlist $< --output m_raw_tvalid --out $(DFT_DIR)/xcheck/no_reset/netlist.v
+	! $(XCHECK) --name no_reset --work $(DFT_DIR)/xcheck/no_reset \
+	    $(CELL_MODELS) $(SRAM_MODEL) $(DFT_DIR)/xcheck/no_reset/netlist.v tb/xcheck/tb_xcheck.sv
+	grep '^output m_raw_tvalid: unknown' $(DFT_DIR)/xcheck/no_reset/xcheck.log
