@@ -72,7 +72,7 @@ Run times
 run                                    make target   simulation
 =====================================  ============  ==========
 shift, placed netlist (90,201 cells)   2.3 s         1.1 s
-shift, routed netlist (506,050 cells)  5.1 s         1.1 s
+shift, routed netlist (506,294 cells)  5.1 s         1.4 s
 shift with chain 3 broken              9.2 s         1.2 s
 reset check, RTL and synthesized       1.8 s         0.2, 0.6 s
 reset check with a reset cut           2.7 s         0.6 s
