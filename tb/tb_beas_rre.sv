@@ -207,7 +207,6 @@ module tb_beas_rre;
     $finish;
   endtask
 
-  // clocks
   // clk_cfg toggles in the same step as each clk_core rise, so both clocks share their edges
   task automatic run_core_clocks();
     forever begin
@@ -301,8 +300,7 @@ module tb_beas_rre;
     fab_edges_after_reset = rst_fab_n ? fab_edges_after_reset + (fab_edges_after_reset < 1000 ? 1 : 0) : 0;
   end
 
-  // Resets are asserted just after a rising edge and released at a falling edge, so the
-  // edges counted after a release are never ambiguous.
+  // bench copy of the staging registers
   logic [31:0] staged [0:63];
   logic [1:0]  irq_enable_shadow = 2'b00;
   realtime     irq_enable_time = 0;
@@ -316,6 +314,8 @@ module tb_beas_rre;
     irq_enable_time = $realtime;
   endtask
 
+  // Resets are asserted just after a rising edge and released at a falling edge, so the
+  // edges counted after a release are never ambiguous.
   task automatic pulse_rx_reset();
     after_rx_edge();
     rst_rx_n = 1'b0;
@@ -631,7 +631,7 @@ module tb_beas_rre;
       if (irq_must_stay_low) begin
         fail("irq rose from a reset alone");
       end
-      if (irq_enable_shadow == 2'b00 && $realtime - irq_enable_time > 3.0 * core_period_ns * 2.0) begin
+      if (irq_enable_shadow == 2'b00 && $realtime - irq_enable_time > 6.0 * core_period_ns) begin
         fail("irq is high with IRQ_ENABLE clear");
       end
     end
@@ -659,17 +659,17 @@ module tb_beas_rre;
   endtask
 
   // records
-  int      record_index = 0;
-  int      ready_mode = READY_ALWAYS;
-  int      backpressure_until = 0;
-  int      stretch_left = 0;
-  int      stretch_kind = 0;
-  int      sparse_period = 200;
-  int      result_stall_samples = 0;
-  realtime last_record_time = 0;
+  int          record_index = 0;
+  int          ready_mode = READY_ALWAYS;
+  int          backpressure_until = 0;
+  int          stretch_left = 0;
+  int          stretch_kind = 0;
+  int          sparse_period = 200;
+  int          result_stall_samples = 0;
+  realtime     last_record_time = 0;
   logic [63:0] alternate_records [0:EXPECT_MAX-1];
-  bit      either_set = 1'b0;
-  int      chosen_set = -1;
+  bit          either_set = 1'b0;
+  int          chosen_set = -1;
 
   always @(posedge clk_core) begin
     case (ready_mode)
