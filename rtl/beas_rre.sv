@@ -185,6 +185,7 @@ module beas_rre #(
 
   // pass-through
   logic [128:0]            raw_middle_data;
+  logic                    raw_exit_last;
   logic                    raw_middle_valid;
   logic                    raw_middle_ready;
 
@@ -528,11 +529,15 @@ module beas_rre #(
     .s_data  (raw_middle_data),
     .s_valid (raw_middle_valid),
     .s_ready (raw_middle_ready),
-    .m_data  ({m_raw_tlast, m_raw_tdata}),
+    .m_data  ({raw_exit_last, m_raw_tdata}),
     .m_valid (m_raw_tvalid),
     .m_ready (m_raw_tready),
     .scan_en (scan_en)
   );
+
+  // The slice's data registers have no reset, so tlast is qualified by valid to keep the
+  // output known from reset on.
+  assign m_raw_tlast = raw_exit_last & m_raw_tvalid;
 
   // the chains are stitched in layout
   assign scan_out = 8'd0;
