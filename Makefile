@@ -171,6 +171,60 @@ views: $(VIEW_CORNERS:%=$(HANDOFF_DIR)/%.done)
 	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc_flow/
 	ls $(HANDOFF_DIR)
 
+# Clock skew and insertion delay after the tree, on estimated wires, and on the final layout with
+# the views' extracted wires
+CLOCK_DIR := $(FLOW_DIR)/reports/clock
+VIEW_SPEF_STEM := $(HANDOFF_DIR)/$(TOP)
+CLOCK_REPORT = REPORT_DB=$(1) REPORT_OUT=$(2) \
+	$(PNR) -log $(basename $(2)).log scripts/clock_report.tcl > /dev/null 2>&1
+
+$(CLOCK_DIR)/tree.txt: $(STAGE_DIR)/4_cts.odb scripts/clock_report.tcl $(LAYER_RC)
+	mkdir -p $(CLOCK_DIR)
+	$(call CLOCK_REPORT,$<,$@.tmp) || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(CLOCK_DIR)/final.txt: views scripts/clock_report.tcl
+	mkdir -p $(CLOCK_DIR)
+	REPORT_SPEF_STEM=$(VIEW_SPEF_STEM) $(call CLOCK_REPORT,$(STAGE_DIR)/6_final.odb,$@.tmp) || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+clock-report: $(CLOCK_DIR)/tree.txt $(CLOCK_DIR)/final.txt
+	cat $^
+
+# the placed design has no tree, so its skew fails the report
+clock-report-fails: $(STAGE_DIR)/3_place.odb
+	mkdir -p $(CLOCK_DIR)
+	! $(call CLOCK_REPORT,$<,$(CLOCK_DIR)/placed.txt)
+	grep '^FAIL' $(CLOCK_DIR)/placed.txt
+
+# hold buffers on the final layout, with the views' extracted wires
+HOLD_REPORT := $(FLOW_DIR)/reports/hold_buffers.txt
+HOLD_BUFFERS = REPORT_DB=$(STAGE_DIR)/6_final.odb REPORT_SPEF_STEM=$(1) REPORT_OUT=$(2) \
+	$(PNR) -log $(basename $(2)).log scripts/hold_buffers.tcl > /dev/null 2>&1
+
+$(HOLD_REPORT): views scripts/hold_buffers.tcl
+	$(call HOLD_BUFFERS,$(VIEW_SPEF_STEM),$@.tmp) || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+hold-buffers: $(HOLD_REPORT)
+	cat $<
+
+# without parasitics the report has no corner to judge, and fails
+hold-buffers-fails: $(STAGE_DIR)/6_final.odb
+	! $(call HOLD_BUFFERS,$(FLOW_DIR)/missing,$(FLOW_DIR)/reports/hold_missing.txt)
+	grep '^FAIL no parasitics' $(FLOW_DIR)/reports/hold_missing.txt
+
+# utilization of each stage against the floorplan's start
+UTILIZATION = python3 scripts/utilization.py --settings flow/settings.tcl
+
+utilization: $(STAGE_DIR)/6_final.odb
+	$(UTILIZATION) --lef $(CELL_LEF) $(SRAM_LEF) --def place=$(STAGE_DIR)/3_place.def cts=$(STAGE_DIR)/4_cts.def \
+	    route=$(STAGE_DIR)/5_2_route.def final=$(STAGE_DIR)/6_final.def | tee $(FLOW_DIR)/reports/utilization.txt
+
+# without the SRAM's LEF the macros have no size, and the report stops
+utilization-fails: $(STAGE_DIR)/3_place.odb
+	! $(UTILIZATION) --lef $(CELL_LEF) --def place=$(STAGE_DIR)/3_place.def
+
 cts: $(STAGE_DIR)/4_cts.odb
 grt: $(STAGE_DIR)/5_1_grt.odb
 route: $(STAGE_DIR)/5_2_route.odb

@@ -144,23 +144,24 @@ proc register_clock_pins {clock} {
     return $pins
 }
 
-# Latency of a rising clock edge at a pin, midway between early and late, at one corner; empty
-# where the clock does not reach the pin.
-proc clock_pin_latency {pin clock corner} {
+# Early and late latency of a rising clock edge at a pin, at one corner; empty where the clock
+# does not reach the pin.
+proc clock_pin_arrival {pin clock corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
     if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-        return ""
+        return {}
     }
-    expr {($early + $late) / 2.0}
+    list $early $late
 }
 
+# mean latency of the pins, each taken midway between early and late
 proc mean_latency {pins clock corner} {
     set total 0.0
     set count 0
     foreach pin $pins {
-        set latency [clock_pin_latency $pin $clock $corner]
-        if {$latency eq ""} continue
-        set total [expr {$total + $latency}]
+        set arrival [clock_pin_arrival $pin $clock $corner]
+        if {![llength $arrival]} continue
+        set total [expr {$total + ([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
         incr count
     }
     if {!$count} {

@@ -37,41 +37,46 @@ foreach clock $cts(trunk_clocks) {
     set bterm [$block findBTerm $clock]
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2 - [$trunk_master getWidth] / 2}]
-    set stops {}
-    set y [expr {[[$block getCoreArea] yMax] - round($cts(trunk_inset) * $dbu) - [$trunk_master getHeight]}]
-    while {$y > $centre_y} {
-        lappend stops $y
-        set y [expr {$y - round($cts(trunk_pitch) * $dbu)}]
-    }
-    lappend stops $centre_y
+    set first [expr {[[$block getCoreArea] yMax] - round($cts(trunk_inset) * $dbu) - [$trunk_master getHeight]}]
+    set stops [lmap share $cts(trunk_stops) {expr {round($first + $share * ($centre_y - $first))}}]
     set net [$bterm getNet]
     set index 0
     foreach y $stops {
+        lappend trunk_nets $net
         set net [buffer_loads $net $trunk_master ${clock}_trunk_$index $x $y]
+        lappend trunk_cells [$block findInst ${clock}_trunk_$index]
         incr index
     }
     set tap($clock) $net
-    utl::info FLW 100 "$clock trunk: [llength $stops] cells from the pin to the die centre"
+    utl::info FLW 100 "$clock trunk: [llength $stops] cells below the pin"
 }
 global_connect
 detailed_placement
 
+# The tree builder starts at the taps and must neither move the trunk nor buffer it again.
+foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+foreach net $trunk_nets {
+    set_dont_touch [get_nets [$net getName]]
+}
+
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts(root_cell) -buf_list $cts(cells) -max_skew $cts(max_skew) -apply_ndr none
+clock_tree_synthesis -root_buf $cts(root_cell) -buf_list $cts(cells) -max_skew $cts(max_skew) -apply_ndr $cts(ndr)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
 
 # The clk_cfg registers sit at the north and their tree is shallower than clk_core's, so clk_cfg
-# arrives early. Its trunk is lengthened by whole cells at the centre until the two agree.
+# arrives early. Its trunk is lengthened by whole cells until the two agree.
 set core_pins [register_clock_pins clk_core]
 set cfg_pins [register_clock_pins clk_cfg]
 set delay_master [$db findMaster $cts(delay_cell)]
 set index 0
 while 1 {
     set gap [expr {[mean_latency $core_pins clk_core slow] - [mean_latency $cfg_pins clk_cfg slow]}]
-    utl::info FLW 101 [format "clk_cfg arrives %.3f ns before clk_core at the slow corner" $gap]
-    if {$gap < $cts(pair_tolerance) || $index >= 12} break
+    utl::info FLW 101 [format "clk_cfg arrives %+.3f ns after clk_core at the slow corner" [expr {-$gap}]]
+    if {$gap <= $cts(pair_tolerance) || $index >= 12} break
     set driver [lindex [lmap iterm [$tap(clk_cfg) getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set location [[$driver getInst] getLocation]
     set tap(clk_cfg) [buffer_loads $tap(clk_cfg) $delay_master clk_cfg_delay_$index {*}$location]

@@ -79,15 +79,20 @@ set scan(first_stage_pattern) {*.first_stage*}
 set cts(root_cell) sky130_fd_sc_hd__clkbuf_16
 set cts(cells) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(max_skew) 0.3
-# clk_core and clk_cfg run from their north pins down a trunk of these cells to the die centre:
-# one just inside the core below the pin, then one every trunk_pitch um, the last at the centre
+# levels of the tree that get a non-default rule
+set cts(ndr) none
+# clk_core and clk_cfg enter through trunk cells placed at these shares of the way from just
+# inside the core below their north pins (0) to the die centre (1). A cell of our own at the
+# centre put two cells in series there with the tree's root and cost 0.45 ns of insertion delay
+# at the slow corner, so the trunk has its pin cell alone and the tree carries the clock south.
 set cts(trunk_clocks) {clk_core clk_cfg}
 set cts(trunk_cell) sky130_fd_sc_hd__clkbuf_16
 set cts(trunk_inset) 15.0
-set cts(trunk_pitch) 1200.0
-# clk_cfg's trunk is lengthened by these cells until its mean arrival is this close to clk_core's
+set cts(trunk_stops) {0.0}
+# clk_cfg's trunk is lengthened by these cells until its mean arrival on estimated wires is no
+# longer early by more than this. Routed wires delay clk_core about 0.2 ns more than clk_cfg.
 set cts(delay_cell) sky130_fd_sc_hd__clkbuf_16
-set cts(pair_tolerance) 0.12
+set cts(pair_tolerance) 0.0
 # repair after the tree, at both corners
 set cts(hold_margin) 0.12
 
