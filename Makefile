@@ -244,6 +244,12 @@ $(FLOW_DIR)/beas_rre_place.png: $(STAGE_DIR)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PICTURE_DEF) FLOW_PNG=$@ \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
+# picture of the final layout, small enough for a run record
+picture-route: $(FLOW_DIR)/beas_rre_route.png
+$(FLOW_DIR)/beas_rre_route.png: $(STAGE_DIR)/6_final.odb flow/picture_route.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(STAGE_DIR)/6_final.def FLOW_PNG=$@ FLOW_PNG_WIDTH=720 \
+	openroad -no_init -no_splash -exit flow/picture_route.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_route.log; exit 1; }
+
 # floorplan targets on the placed design, and a turned macro that the check must refuse
 check-floorplan: $(STAGE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
