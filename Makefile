@@ -250,6 +250,12 @@ $(FLOW_DIR)/beas_rre_route.png: $(STAGE_DIR)/6_final.odb flow/picture_route.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(STAGE_DIR)/6_final.def FLOW_PNG=$@ FLOW_PNG_WIDTH=720 \
 	openroad -no_init -no_splash -exit flow/picture_route.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_route.log; exit 1; }
 
+# Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports
+# and the simulations of scan shift and four-state start-up, then the sign-off run itself
+signoff: $(STAGE_DIR)/6_final.gds views
+	$(MAKE) --no-print-directory clock-report hold-buffers utilization scan-shift xcheck
+	signoff run signoff/beas_rre.toml
+
 # floorplan targets on the placed design, and a turned macro that the check must refuse
 check-floorplan: $(STAGE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
