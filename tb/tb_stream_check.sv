@@ -1,4 +1,7 @@
 // Valid/ready rules of one source driven by the design
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+
 module tb_stream_check #(
   parameter string NAME = "stream",
   parameter int WIDTH = 64
@@ -13,7 +16,6 @@ module tb_stream_check #(
 
   logic             waiting = 1'b0;
   logic [WIDTH-1:0] held_data = '0;
-  int               transfers = 0;
 
   // Sampled on the falling edge, where every output of the clock's domain is settled
   always @(negedge clk) begin
@@ -36,9 +38,6 @@ module tb_stream_check #(
                    NAME, held_data, data, $realtime);
           $error("%s data changed while waiting for ready", NAME);
           $finish;
-        end
-        if (valid === 1'b1 && ready === 1'b1) begin
-          transfers++;
         end
         waiting = valid === 1'b1 && ready !== 1'b1;
         held_data = data;
