@@ -48,8 +48,8 @@ row; where that test does not exist yet, the README lists it as open.
      - serious
      - Staging registers and a commit bit. A take copies only the committed
        set. A commit and a take on one edge give the take the older set.
-     - Bench run ``regs``: a template update across a take, and a commit in
-       the take cycle.
+     - Bench run ``config``: half of a new configuration staged across a
+       take, and a commit swept across the take edge.
    * - R5
      - A lag history pushed by whole groups and never cleared freezes lags of
        the previous pass, so edges come out early and depend on ``LANES``.
@@ -161,8 +161,8 @@ row; where that test does not exist yet, the README lists it as open.
      - serious
      - A committed bank in ``clk_cfg`` is loaded from staging by the commit,
        and the take copies only that bank.
-     - Bench run ``regs``: commit B, start writing C, take a round; the round
-       runs on B.
+     - Bench run ``config``: configuration B committed, the next one half
+       staged across the take; the round runs on B.
    * - S4
      - An asynchronous reset of one domain clears flops that the other of
        ``clk_core`` and ``clk_cfg`` samples inside its setup and hold window,
