@@ -250,6 +250,19 @@ $(FLOW_DIR)/beas_rre_route.png: $(STAGE_DIR)/6_final.odb flow/picture_route.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(STAGE_DIR)/6_final.def FLOW_PNG=$@ FLOW_PNG_WIDTH=720 \
 	openroad -no_init -no_splash -exit flow/picture_route.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_route.log; exit 1; }
 
+# The ECO stage on a copy with delay cells on the worst setup paths, which it must mend and
+# route again without a violation
+ECO_CHECK_DIR := $(FLOW_DIR)/eco_check
+eco-check: $(STAGE_DIR)/5_3_fill.odb
+	mkdir -p $(ECO_CHECK_DIR)
+	FLOW_IN=$< FLOW_OUT=$(ECO_CHECK_DIR)/eco_damaged $(PNR) -log $(ECO_CHECK_DIR)/damage.log \
+	    scripts/eco_damage.tcl > /dev/null 2>&1 || { tail -20 $(ECO_CHECK_DIR)/damage.log; exit 1; }
+	FLOW_DIR=$(ECO_CHECK_DIR) FLOW_IN=$(ECO_CHECK_DIR)/eco_damaged.odb FLOW_OUT=$(ECO_CHECK_DIR)/6_final \
+	    $(PNR) -log $(ECO_CHECK_DIR)/eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(ECO_CHECK_DIR)/eco.log; exit 1; }
+	grep -E 'FLW-01(6|7)' $(ECO_CHECK_DIR)/damage.log $(ECO_CHECK_DIR)/eco.log
+	! grep -q 'FLW-0160' $(ECO_CHECK_DIR)/eco.log
+	grep -E '^(setup|hold)_worst' $(ECO_CHECK_DIR)/reports/final/summary.txt
+
 # Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports
 # and the simulations of scan shift and four-state start-up, then the sign-off run itself
 signoff: $(STAGE_DIR)/6_final.gds views

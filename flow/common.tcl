@@ -189,6 +189,7 @@ proc final_checks {} {
     foreach net [list $pdn(power_net) $pdn(ground_net)] {
         check_power_grid -net $net
     }
+    file mkdir $::env(FLOW_DIR)/reports
     set antennas [check_antennas -report_file $::env(FLOW_DIR)/reports/[file tail $::env(FLOW_OUT)].antenna.rpt]
     if {$antennas} {
         utl::error FLW 141 "$antennas antenna violations"

@@ -18,14 +18,14 @@ foreach corner $corners(flow) {
 proc eco_faults {} {
     set faults {}
     if {[worst_slack -max] < 0} {
-        lappend faults [format "setup %.3f ns" [worst_slack -max]]
+        dict set faults setup [format "%.3f ns" [worst_slack -max]]
     }
     if {[worst_slack -min] < 0} {
-        lappend faults [format "hold %.3f ns" [worst_slack -min]]
+        dict set faults hold [format "%.3f ns" [worst_slack -min]]
     }
     with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
     if {[regexp {VIOLATED} $text]} {
-        lappend faults "electrical violators"
+        dict set faults electrical violators
     }
     return $faults
 }
@@ -45,17 +45,24 @@ if {![llength $faults]} {
 set round 0
 while {[llength $faults] && $round < $eco(max_rounds)} {
     incr round
-    utl::info FLW 161 "round $round: [join $faults {, }]"
+    utl::info FLW 161 "round $round: [join [lmap {kind value} $faults {string cat $kind " " $value}] {, }]"
     remove_fillers
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
+    # each repair only for what fails, so that cells that meet their limits stay untouched
     global_route -start_incremental
-    repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin $eco(hold_margin)
+    if {[dict exists $faults electrical]} {
+        repair_design
+    }
+    if {[dict exists $faults setup]} {
+        repair_timing -setup
+    }
+    if {[worst_slack -min] < 0} {
+        repair_timing -hold -hold_margin $eco(hold_margin)
+    }
 
     # endpoints that hold repair left get a delay cell each, in front of the pin
     set index 0
@@ -115,7 +122,7 @@ while {[llength $faults] && $round < $eco(max_rounds)} {
     set faults [eco_faults]
 }
 if {[llength $faults]} {
-    utl::warn FLW 164 "left after $round rounds: [join $faults {, }]"
+    utl::warn FLW 164 "left after $round rounds: [join [lmap {kind value} $faults {string cat $kind " " $value}] {, }]"
 }
 
 final_checks
