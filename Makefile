@@ -21,7 +21,7 @@ CELL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CELL_LIB_TYPICAL := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 CELL_LIB_FAST := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
+KIT_CELL_LEF := $(CELL_DIR)/lef/sky130_fd_sc_hd.lef
 DONT_USE_FILE := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
 TRACKS_FILE := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -34,13 +34,14 @@ RC_RULES_MIN := $(RC_RULES).min.calibre
 # run-time views of the SRAM
 SRAM_LIB := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEW_DIR)/$(SRAM).lef
+CELL_LEF := $(VIEW_DIR)/sky130_fd_sc_hd.lef
 
 FUNC_SDC := constraints/beas_rre_func.sdc
 SHIFT_SDC := constraints/beas_rre_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/beas_rre_common.sdc
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl flow/report.tcl
-VIEWS := $(SRAM_LIB) $(SRAM_LEF)
+VIEWS := $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF)
 
 # wire estimates by corner after placement
 LAYER_RC := $(FLOW_DIR)/layer_rc.tcl
@@ -64,6 +65,15 @@ $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib | $(VIEW_DIR)
 $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef | $(VIEW_DIR)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.tmp
 	test $$(grep -c ANTENNAGATEAREA $@.tmp) -eq $$(grep -c 'DIRECTION INPUT' $@.tmp)
+	mv $@.tmp $@
+
+# The kit's LEF gives the diode's pin a gate area as well as its diffusion. Antenna repair then
+# counted each diode as gate area that dilutes the net's ratio, and sign-off, which reads the
+# diode as diffusion alone, found 53 nets over the met4 side-area limit. The copy drops it.
+$(CELL_LEF): $(KIT_CELL_LEF) | $(VIEW_DIR)
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/ { diode = 1 } /^END sky130_fd_sc_hd__diode_2$$/ { diode = 0 } \
+	    !(diode && /ANTENNAGATEAREA/)' $< > $@.tmp
+	test $$(grep -c ANTENNAGATEAREA $@.tmp) -eq $$(($$(grep -c ANTENNAGATEAREA $<) - 1))
 	mv $@.tmp $@
 
 # synthesis

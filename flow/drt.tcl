@@ -10,6 +10,13 @@ set_thread_count $drt(threads)
 
 set reports $::env(FLOW_DIR)/reports/route
 file mkdir $reports
+detailed_route -bottom_routing_layer $route(signal_bottom) -top_routing_layer $route(signal_top) \
+    -or_seed $drt(or_seed) -verbose 1
+
+# Detailed routes run longer than the global routes that antenna repair saw, so nets within the
+# margin of their limit are repaired again on the routed wires and routed once more.
+repair_antennas $grt(diode_cell) -ratio_margin $grt(antenna_margin)
+global_connect
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $route(signal_bottom) \
     -top_routing_layer $route(signal_top) -or_seed $drt(or_seed) -verbose 1
 set file [open $reports/drc.rpt]

@@ -115,6 +115,10 @@ while {[llength $faults] && $round < $eco(max_rounds)} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer $route(signal_bottom) -top_routing_layer $route(signal_top) \
         -or_seed $drt(or_seed) -verbose 1
+    repair_antennas $grt(diode_cell) -ratio_margin $grt(antenna_margin)
+    global_connect
+    detailed_route -bottom_routing_layer $route(signal_bottom) -top_routing_layer $route(signal_top) \
+        -or_seed $drt(or_seed) -verbose 1
 
     filler_placement $fill(cells)
     global_connect
