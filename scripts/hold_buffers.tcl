@@ -103,6 +103,7 @@ proc hold_delay {path} {
 # buffers along it.
 set lines {}
 lappend lines [format "%-9s %8s %10s %8s  %s" corner needed area_um2 share "by kind of path (count, um2)"]
+set placed_kinds {}
 set total_area 0.0
 foreach inst $buffers {
     set total_area [expr {$total_area + [area_of $inst]}]
@@ -116,11 +117,14 @@ foreach corner $report_corners {
         set out [$inst getName]/X
         if {[catch {find_timing_paths -through [get_pins $out] -path_delay min -scene $corner} path]
             || ![llength $path]} continue
+        set area [area_of $inst]
+        set kind [path_kind $path]
+        if {$corner eq [lindex $report_corners end]} {
+            dict lappend placed_kinds $kind $area
+        }
         if {[get_property $path slack] - [hold_delay $path] >= 0} continue
         incr needed
-        set area [area_of $inst]
         set needed_area [expr {$needed_area + $area}]
-        set kind [path_kind $path]
         if {$kind eq "sram"} {
             set estimate 1
         }
@@ -140,8 +144,11 @@ foreach corner $report_corners {
     }
 }
 set share [expr {$cell_area > 0 ? 100.0 * $total_area / $cell_area : 0.0}]
-lappend lines [format "%-9s %8d %10.0f %7.2f%%  of %.0f um2 of standard cells" all [llength $buffers] $total_area \
-    $share $cell_area]
+set detail [lmap {kind areas} $placed_kinds {format "%s %d %.0f" $kind [llength $areas] [tcl::mathop::+ {*}$areas]}]
+lappend lines [format "%-9s %8d %10.0f %7.2f%%  %s%s" placed [llength $buffers] $total_area $share [join $detail {; }] \
+    [expr {[dict exists $placed_kinds sram] ? " (estimate: rests on the typical SRAM model)" : ""}]]
+lappend lines [format "of %.0f um2 of standard cells; placed buffers by their worst path at the %s corner" $cell_area \
+    [lindex $report_corners end]]
 if {$share > $limit_pct} {
     lappend failures [format "hold buffers take %.2f%% of the cell area, over %.1f%%" $share $limit_pct]
 }
