@@ -351,6 +351,37 @@ def check_adjacent_tie(slot, config):
     require(slot.peak_lags == [61], f"peak lags {slot.peak_lags}")
 
 
+def check_waits_for_lag_128(pass_index):
+    """The pass finds a responder, m(127) is above its peak, and only m(128) keeps lag 127 out."""
+    def check(slot, config):
+        result = slot.pass_results[pass_index]
+        magnitudes = result.magnitudes
+        require(result.found, f"pass {pass_index + 1} finds nothing")
+        require(magnitudes[127] > result.peak,
+                f"m(127) {magnitudes[127]} is not above the peak {result.peak}")
+        require(magnitudes[128] > magnitudes[127],
+                f"m(128) {magnitudes[128]} is not above m(127) {magnitudes[127]}")
+        require(all(abs(127 - lag) > config.guard for lag in slot.peak_lags[:pass_index]),
+                "lag 127 lies inside the guard of a responder already found")
+    return check
+
+
+def check_found_at_last_lag(pass_index):
+    """The pass finds lag 127, and no other candidate of the pass is above DETECT_THR."""
+    def check(slot, config):
+        result = slot.pass_results[pass_index]
+        magnitudes = result.magnitudes
+        found = slot.peak_lags[:pass_index]
+        require(result.found and result.peak_lag == 127,
+                f"pass {pass_index + 1} peaks at lag {result.peak_lag}, found {result.found}")
+        others = [magnitudes[lag] for lag in range(127)
+                  if magnitudes[lag] > magnitudes[lag + 1]
+                  and all(abs(lag - lag_found) > config.guard for lag_found in found)]
+        require(max(others) <= config.detect_thr,
+                f"another candidate of pass {pass_index + 1} reaches {max(others)}")
+    return check
+
+
 def check_stop_above_zero(slot, config):
     record = slot.records[0]
     require(not record.edge_clipped and edge_lag(record, config) == 1,
@@ -481,6 +512,43 @@ REVIEW_ROUND_1 = [
 ]
 
 
+# The bench holds m_res_tready low at the start of the backpressure run, so the records of
+# slots 0 to 2 fill seven of the eight FIFO entries before slot 3 is searched.
+FULL_FIFO_ROUND = [
+    ReviewSlot(0, [R(15, 1.0, 0), R(45, 0.7, 90), R(75, 0.5, 180), R(105, 0.4, 270)],
+               "Four responders, three records",
+               check_records([15, 45, 75], further=[True, True, True])),
+    ReviewSlot(1, [R(20, 0.9, 45), R(60, 0.6, 135), R(100, 0.45, 225)],
+               "Three responders, three records",
+               check_records([20, 60, 100], further=[True, True, False])),
+    ReviewSlot(2, [R(64, 0.8, 300)],
+               "One responder, whose record is the seventh in the FIFO",
+               check_records([64])),
+    ReviewSlot(3, [R(30, 1.0, 10), R(80, 0.15, 200)],
+               "Pass 2 finds the responder at lag 80, but m(127) is above its peak and "
+               "only m(128), from slot 4's responder at lag 0, rules lag 127 out. Its "
+               "decision fills the FIFO, so pass 3, which could make a ninth record, must "
+               "wait for a record to leave",
+               check_all(check_records([30, 80]), check_waits_for_lag_128(1))),
+    ReviewSlot(4, [R(0, 0.35, 60)],
+               "A weak responder at lag 0, clipped",
+               check_edge(0, 0, True)),
+    ReviewSlot(6, [R(111, 1.2, 0), R(127, 0.3, 90)],
+               "Pass 2 finds a weak responder at lag 127, 16 lags after the one of pass "
+               "1, and no other lag above DETECT_THR, so lag 127 is judged against the "
+               "guard of the first responder while m(128) is still to come",
+               check_all(check_records([111, 127]), check_found_at_last_lag(1))),
+    ReviewSlot(8, [R(40, 1.3, 30), R(109, 1.0, 150), R(127, 0.3, 270)],
+               "The same in pass 3, 18 lags after the second responder",
+               check_all(check_records([40, 109, 127]), check_found_at_last_lag(2))),
+    ReviewSlot(10, [R(20, 1.4, 60), R(60, 1.2, 180), R(110, 1.0, 300), R(127, 0.25, 45)],
+               "The same in pass 4, 17 lags after the third responder, so only lag 127 "
+               "sets the further flag of the third record",
+               check_all(check_records([20, 60, 110], further=[True, True, True]),
+                         check_found_at_last_lag(3))),
+]
+
+
 def review_round(rng, plan, config, quiet_slots=()):
     layout = {entry.slot: entry.responders for entry in plan}
     cir = synthesize(layout, rng, quiet_slots)
@@ -489,7 +557,7 @@ def review_round(rng, plan, config, quiet_slots=()):
         try:
             entry.check(result.slots[entry.slot], config)
         except CaseError as error:
-            raise CaseError(f"review slot {entry.slot} ({entry.text}): {error}") from None
+            raise CaseError(f"slot {entry.slot} ({entry.text}): {error}") from None
     return cir
 
 
@@ -523,13 +591,33 @@ def missing_tlast(cir, extra):
     return words + tail
 
 
-def workload_case(name, summary, notes=()):
+def workload_words(setting):
     rng = random.Random(101)
-    setting = standard_setting()
     words = []
     for _ in range(3):
         words += round_words(settled_round(rng, setting, busy_slot))
-    return Case(name, summary, setting.writes(), words, [setting.config()], notes=notes)
+    return words
+
+
+def workload_case():
+    setting = standard_setting()
+    return Case("workload", WORKLOAD_SUMMARY, setting.writes(), workload_words(setting),
+                [setting.config()])
+
+
+def backpressure_case():
+    rng = random.Random(808)
+    setting = standard_setting()
+    config = setting.config()
+    words = round_words(review_round(rng, FULL_FIFO_ROUND, config))
+    words += workload_words(setting)
+    summary = ("A planned round, then the workload's three rounds as rounds 1 to 3. The "
+               "bench holds m_res_tready low from the start until 8,000 cycles after the "
+               "first record, so the record FIFO fills with the planned round's records, "
+               "and then for long stretches, some of which let a record through now and "
+               "then. The records are the same as with m_res_tready high.")
+    notes = [entry.note(0) for entry in FULL_FIFO_ROUND]
+    return Case("backpressure", summary, setting.writes(), words, [config], notes=notes)
 
 
 def review_case():
@@ -663,17 +751,14 @@ RESET_SUMMARIES = {
 
 def build_cases():
     cases = [
-        workload_case("workload", WORKLOAD_SUMMARY),
+        workload_case(),
         review_case(),
         framing_case(),
     ]
     for name, (domain, summary) in RESET_SUMMARIES.items():
         cases.append(reset_case(name, domain, summary))
     cases.append(fast_case())
-    cases.append(workload_case("backpressure",
-                               "The workload's files, for a run in which the bench holds "
-                               "m_res_tready low for long stretches. The records are the "
-                               "same."))
+    cases.append(backpressure_case())
     cases.append(config_case())
     return cases
 
