@@ -6,3 +6,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 005,2026-12-22,0332d80,early sign-off on the placed design,0.273,0.000,0.304,10 gcell edges,not routed,483989,39530
 006,2026-12-22,a32158b,routed (trunk cells at pin and centre),0.719,0.000,0.084,30 gcell edges,0,508602,41610
 007,2026-12-22,1cac313,routed and streamed (trunk cell at pin),0.820,0.000,0.097,21 gcell edges,0,501757,40068
+008,2026-12-22,97e1d6a,routed and streamed (diode read as diffusion),0.820,0.000,0.101,21 gcell edges,0,501959,40135
