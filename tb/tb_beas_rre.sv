@@ -58,6 +58,11 @@ module tb_beas_rre;
   localparam int STRETCH_LOW = 1;
   localparam int STRETCH_SPARSE = 2;
 
+  // The backpressure run holds m_res_tready low until this many cycles after the first record.
+  // The engine reaches slot 3 of the case's first round about 3,000 cycles after that record,
+  // and a pass started there without room in the FIFO would overwrite a record within the hold.
+  localparam int FILL_HOLD_CYCLES = 8000;
+
   // budgets with four lanes
   localparam int SLOT_BUDGET = 1100;
   localparam int ROUND_BUDGET = 17600;
@@ -662,6 +667,7 @@ module tb_beas_rre;
   int          record_index = 0;
   int          ready_mode = READY_ALWAYS;
   int          backpressure_until = 0;
+  int          fill_hold_cycles = 0;
   int          stretch_left = 0;
   int          stretch_kind = 0;
   int          sparse_period = 200;
@@ -676,7 +682,11 @@ module tb_beas_rre;
       READY_ALWAYS: m_res_tready <= 1'b1;
       READY_RANDOM: m_res_tready <= $urandom_range(0, 7) != 0;
       default: begin
-        if (record_index >= backpressure_until) begin
+        // The first records stay in the FIFO until the hold has run out after the first of them.
+        if (fill_hold_cycles > 0) begin
+          m_res_tready <= 1'b0;
+          if (m_res_tvalid === 1'b1) fill_hold_cycles--;
+        end else if (record_index >= backpressure_until) begin
           m_res_tready <= 1'b1;
         end else begin
           if (stretch_left == 0) begin
@@ -831,6 +841,8 @@ module tb_beas_rre;
   // The sender stands just after a clk_rx rise with nothing presented.
   task automatic apply_case_reset(input int index, output bit presented);
     presented = 1'b0;
+    note_state_before_reset();
+    after_rx_edge();
     case (reset_domain)
       DOMAIN_RX: begin
         pulse_rx_reset();
@@ -838,6 +850,12 @@ module tb_beas_rre;
         s_cir_tlast = stream_words[index][32];
         s_cir_tdata = stream_words[index][31:0];
         presented = 1'b1;
+        fork
+          begin
+            check_events_after_reset(DOMAIN_RX);
+            first_access_done = 1'b1;
+          end
+        join_none
       end
       DOMAIN_CORE: begin
         pulse_core_reset();
@@ -855,15 +873,69 @@ module tb_beas_rre;
       end
       DOMAIN_FAB: begin
         pulse_fab_reset();
-        first_access_done = 1'b1;
+        fork
+          begin
+            check_events_after_reset(DOMAIN_FAB);
+            first_access_done = 1'b1;
+          end
+        join_none
         after_rx_edge();
       end
       default: fail($sformatf("reset domain %0d is not known", reset_domain));
     endcase
-    if (reset_domain == DOMAIN_RX) begin
-      first_access_done = 1'b1;
-    end
     case_reset_done = 1'b1;
+  endtask
+
+  // R15 in mid-traffic. The counters are noted before EVENTS is cleared, so an event that lands
+  // after the clear was counted after the note.
+  logic [31:0] status_at_reset = '0;
+  logic [31:0] drops_at_reset = '0;
+  logic [31:0] rounds_at_reset = '0;
+
+  task automatic note_state_before_reset();
+    reg_write(ADDR_IRQ_ENABLE, 32'h3, 4'hF);
+    reg_read(ADDR_STATUS, status_at_reset);
+    reg_read(ADDR_DROP_COUNT, drops_at_reset);
+    reg_read(ADDR_ROUND_COUNT, rounds_at_reset);
+    reg_write(ADDR_EVENTS, 32'h3, 4'hF);
+    repeat (2) @(posedge clk_cfg);
+    irq_high_samples = 0;
+  endtask
+
+  // After the reset an EVENTS bit must come with a drop or a finished round that the counters
+  // show, counted from the note or, after rst_core_n, from zero. In the cases the reset cuts a
+  // round in flight while the engine is busy, so only rst_rx_n makes such a drop this early.
+  task automatic check_events_after_reset(input int domain);
+    logic [31:0] events;
+    logic [31:0] status;
+    logic [31:0] drops;
+    logic [31:0] rounds;
+    string       name;
+    name = domain == DOMAIN_RX ? "rst_rx_n" : domain == DOMAIN_CORE ? "rst_core_n"
+         : domain == DOMAIN_CFG ? "rst_cfg_n" : "rst_fab_n";
+    repeat (20) @(posedge clk_cfg);
+    reg_read(ADDR_EVENTS, events);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_DROP_COUNT, drops);
+    reg_read(ADDR_ROUND_COUNT, rounds);
+    if (domain != DOMAIN_CORE) begin
+      drops -= drops_at_reset;
+      rounds -= rounds_at_reset;
+    end
+    if (events[EVENT_DROPPED] && drops == 0) begin
+      fail($sformatf("EVENTS.dropped rose in mid-traffic from %s alone", name));
+    end
+    if (events[EVENT_DONE] && rounds == 0) begin
+      fail($sformatf("EVENTS.done rose in mid-traffic from %s alone", name));
+    end
+    if (events[1:0] == 2'b00 && irq_high_samples != 0) begin
+      fail($sformatf("irq rose in mid-traffic from %s alone", name));
+    end
+    if ((status & ~status_at_reset & 32'h7) != 0) begin
+      fail($sformatf("STATUS reads 0x%08h after %s in mid-traffic, 0x%08h before", status, name, status_at_reset));
+    end
+    $display("After %s in mid-traffic: EVENTS 0x%0h, STATUS 0x%0h (0x%0h before), %0d drops and %0d rounds since",
+             name, events, status, status_at_reset, drops, rounds);
   endtask
 
   // m_res_tready is already high in this run; the counter read goes out with the release
@@ -876,6 +948,7 @@ module tb_beas_rre;
     if (value !== 32'h0) begin
       fail($sformatf("ROUND_COUNT reads %0d just after rst_core_n, not 0", value));
     end
+    check_events_after_reset(DOMAIN_CORE);
     first_access_done = 1'b1;
   endtask
 
@@ -891,6 +964,7 @@ module tb_beas_rre;
     if (value !== reset_value(ADDR_DETECT_THR)) begin
       fail($sformatf("DETECT_THR reads 0x%08h just after rst_cfg_n, not its reset value", value));
     end
+    check_events_after_reset(DOMAIN_CFG);
     first_access_done = 1'b1;
   endtask
 
@@ -1642,23 +1716,97 @@ module tb_beas_rre;
     write_and_check(ADDR_IRQ_ENABLE, 32'h0, 4'hF);
   endtask
 
-  // DROP_COUNT stops at 65,535 and the event still sets
-  task automatic test_drop_saturation();
+  // rounds of one tap, each dropped, up to a DROP_COUNT of target
+  task automatic drop_up_to(input logic [31:0] target);
     logic [31:0] drops;
     int          remaining;
-    reg_write(ADDR_EVENTS, 32'h3, 4'hF);
     reg_read(ADDR_DROP_COUNT, drops);
+    remaining = target - drops;
+    while (remaining > 0) begin
+      send_words(0, remaining > STREAM_MAX ? STREAM_MAX : remaining);
+      remaining -= remaining > STREAM_MAX ? STREAM_MAX : remaining;
+    end
+    poll_register(ADDR_DROP_COUNT, 32'hFFFF_FFFF, target, 4000, $sformatf("DROP_COUNT at 0x%04h", target));
+  endtask
+
+  // Reads of DROP_COUNT back to back while one more round is dropped, the round's word sent
+  // lead cycles after the first read. Returns when the last read of the old count and the first
+  // of the new one were sampled, after the word.
+  task automatic count_change_trial(input int lead, input logic [31:0] old_count,
+                                    output real last_old_ns, output real first_new_ns);
+    logic [31:0] value;
+    realtime     last_old;
+    realtime     first_new;
+    int          new_reads;
+    bit          word_sent;
+    last_old = 0;
+    first_new = 0;
+    new_reads = 0;
+    word_sent = 1'b0;
+    fork
+      begin
+        wait_core_cycles(lead);
+        send_words(0, 1);
+        word_sent = 1'b1;
+      end
+    join_none
+    for (int read = 0; read < 60 && new_reads < 3; read++) begin
+      reg_read(ADDR_DROP_COUNT, value);
+      if (value === old_count) begin
+        if (new_reads != 0) begin
+          fail($sformatf("DROP_COUNT read 0x%04h again after 0x%04h", old_count, old_count + 1));
+        end
+        last_old = read_accept_time;
+      end else if (value === old_count + 1) begin
+        if (new_reads == 0) first_new = read_accept_time;
+        new_reads++;
+      end else begin
+        fail($sformatf("DROP_COUNT read 0x%08h while changing from 0x%04h to 0x%04h", value, old_count, old_count + 1));
+      end
+    end
+    wait (word_sent);
+    if (new_reads == 0 || last_old == 0) begin
+      fail($sformatf("the DROP_COUNT reads did not span the change from 0x%04h", old_count));
+    end
+    last_old_ns = last_old - last_word_time;
+    first_new_ns = first_new - last_word_time;
+  endtask
+
+  // A read sampled on the clk_core edge where a core counter changes returns the count from
+  // before that edge. Each trial is at another phase and crosses a change of 13 bits or more
+  // (0x0FFF to 0x1000 and so on), so a read that mixed the two counts would show. Across the
+  // trials the old count must never be seen later after the word than the new one, beyond the
+  // one clk_core cycle that the CIR FIFO's synchronizers may add.
+  task automatic test_count_read_on_change();
+    real last_old_ns;
+    real first_new_ns;
+    real latest_old_ns;
+    real earliest_new_ns;
+    latest_old_ns = 0.0;
+    earliest_new_ns = 1.0e9;
+    for (int step = 1; step < 16; step++) begin
+      drop_up_to(32'(step * 'h1000 - 1));
+      count_change_trial(step, 32'(step * 'h1000 - 1), last_old_ns, first_new_ns);
+      if (last_old_ns > latest_old_ns) latest_old_ns = last_old_ns;
+      if (first_new_ns < earliest_new_ns) earliest_new_ns = first_new_ns;
+    end
+    $display("DROP_COUNT reads: old count up to %0.1f ns after the word, new count from %0.1f ns",
+             latest_old_ns, earliest_new_ns);
+    if (latest_old_ns >= earliest_new_ns + core_period_ns) begin
+      fail("a DROP_COUNT read returned the old count later after the word than another returned the new one");
+    end
+  endtask
+
+  // DROP_COUNT stops at 65,535 and the event still sets
+  task automatic test_drop_saturation();
+    reg_write(ADDR_EVENTS, 32'h3, 4'hF);
     for (int index = 0; index < STREAM_MAX; index++) begin
       stream_words[index] = {3'b000, 1'b1, 32'(index)};
     end
     stream_count = STREAM_MAX;
     reset_domain = DOMAIN_NONE;
-    remaining = 32'hFFFE - drops;
-    while (remaining > 0) begin
-      send_words(0, remaining > STREAM_MAX ? STREAM_MAX : remaining);
-      remaining -= remaining > STREAM_MAX ? STREAM_MAX : remaining;
-    end
-    poll_register(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'hFFFE, 4000, "DROP_COUNT one below its limit");
+    test_count_read_on_change();
+    drop_up_to(32'hFFFE);
     send_words(0, 1);
     poll_register(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'hFFFF, 4000, "DROP_COUNT at its limit");
     reg_write(ADDR_EVENTS, 32'h3, 4'hF);
@@ -1917,6 +2065,7 @@ module tb_beas_rre;
       end
       "backpressure": begin
         ready_mode = READY_STRETCHES;
+        fill_hold_cycles = FILL_HOLD_CYCLES;
         cir_gap_percent = 5;
       end
       "rst_core": begin
