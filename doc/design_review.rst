@@ -130,8 +130,9 @@ row; where that test does not exist yet, the README lists it as open.
        when ``rst_core_n`` alone resets the toggle.
      - minor
      - Events cross as pulses two core cycles long.
-     - Bench runs ``rst_core`` and ``rst_cfg``: no status bit or ``irq``
-       rises from a reset.
+     - Bench runs ``rst_rx``, ``rst_core``, ``rst_cfg`` and ``rst_fab``: no
+       status bit, event or ``irq`` rises from a reset alone, in mid-traffic
+       and in a quiet state.
    * - R16
      - The unit table summed to 33,900, not the 35,000 stated.
      - minor

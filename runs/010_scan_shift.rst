@@ -1,4 +1,4 @@
-Run 006: scan shift and reset simulations
+Run 010: scan shift and reset simulations
 =========================================
 
 We shifted a pseudo-random pattern through all eight chains of the placed netlist
