@@ -155,7 +155,12 @@ row; where that test does not exist yet, the README lists it as open.
      - Lag 128 is also computed, and a lag is a peak candidate only when its
        magnitude exceeds that of the next lag, so a rise towards lag 128 never
        wins. The extra group is charged to the pass.
-     - Bench run ``review``: an empty slot followed by a tag at lag 0.
+     - Bench run ``review``: an empty slot followed by a tag at lag 0. Still
+       open in a weaker form: the template's sidelobe three lags out of the
+       main lobe is a local maximum at about 14% of the peak, so a strong tag
+       at lag 0 to 2 of the next slot can still give a record at lag 125 to
+       127 when DETECT_THR lies below that sidelobe (review case, round 1,
+       slot 12).
    * - S3
      - With staging and shadows only, a second update started after a commit
        leaves the last committed set stored nowhere.
