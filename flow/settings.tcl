@@ -93,8 +93,10 @@ set cts(trunk_stops) {0.0}
 # longer early by more than this. Routed wires delay clk_core about 0.2 ns more than clk_cfg.
 set cts(delay_cell) sky130_fd_sc_hd__clkbuf_16
 set cts(pair_tolerance) 0.0
-# repair after the tree, at both corners
-set cts(hold_margin) 0.12
+# Hold repair after the tree and on the global routes, at both corners. Sign-off's extraction
+# gives the clock nets 10 to 20% more capacitance than the flow's, which cost 50 ps of hold at
+# the fast corner on the clk_cfg to clk_core paths.
+set cts(hold_margin) 0.15
 
 # global routing
 set grt(diode_cell) sky130_fd_sc_hd__diode_2
