@@ -14,7 +14,7 @@ insert_decap -target_cap $grt(decap_total) -cells $grt(decap_cells) -net $pdn(po
 global_connect
 
 # Capacity is cut here alone: the placer never sees it.
-foreach {layer adjustment} $route(adjustments) {
+foreach {layer adjustment} $grt(adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set reports $::env(FLOW_DIR)/reports/grt

@@ -98,7 +98,10 @@ set cts(pair_tolerance) 0.0
 # the fast corner on the clk_cfg to clk_core paths.
 set cts(hold_margin) 0.15
 
-# global routing
+# Global routing. met1 keeps back fewer tracks than route(adjustments) gives the placement's
+# estimate: the router already counts the met1 rails as blockages, a quarter of met1's tracks,
+# and 45% on top of them left 10 of the 21 overflowing edges on met1.
+set grt(adjustments) {met1 0.3 met2 0.35 met3 0.2 met4 0.15}
 set grt(diode_cell) sky130_fd_sc_hd__diode_2
 set grt(antenna_margin) 30
 # decap before detailed routing: cell and capacitance in pF, and the total
