@@ -7,3 +7,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 006,2026-12-22,a32158b,routed (trunk cells at pin and centre),0.719,0.000,0.084,30 gcell edges,0,508602,41610
 007,2026-12-22,1cac313,routed and streamed (trunk cell at pin),0.820,0.000,0.097,21 gcell edges,0,501757,40068
 008,2026-12-22,97e1d6a,routed and streamed (diode read as diffusion),0.820,0.000,0.101,21 gcell edges,0,501959,40135
+009,2026-12-22,107f154,routed and streamed (hold margin 0.15 ns; met1 30% kept back),0.728,0.000,0.111,5 gcell edges,0,504600,40836
