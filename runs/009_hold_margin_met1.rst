@@ -31,8 +31,9 @@ over with free tracks left::
     Vertical   1580.1 1421.4   net:u_peak.abs_q[95] ...                        peak unit
 
 Their causes lie in the floorplan and placement: the result pins' pitch at the north edge, the
-width of the north slice region, and the density of the peak unit. Padding every cell by one
-site before global routing left 30 edges, so the peak unit is crowded by wires rather than cells.
+width of the north slice region, and the density of the peak unit. With 45% of met1 kept back,
+padding every cell by one site before global routing gave 30 edges against 28 without, so the
+peak unit is crowded by wires rather than by cells.
 
 =======================================  ===========  ===========
 figure                                   run 008      run 009
