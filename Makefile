@@ -273,10 +273,11 @@ eco-check: $(STAGE_DIR)/5_3_fill.odb
 	! grep -q 'FLW-0160' $(ECO_CHECK_DIR)/eco.log
 	grep -E '^(setup|hold)_worst' $(ECO_CHECK_DIR)/reports/final/summary.txt
 
-# Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports
-# and the simulations of scan shift and four-state start-up, then the sign-off run itself
+# Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports,
+# the final netlist's equivalence and the simulations of scan shift and four-state start-up, then
+# the sign-off run itself
 signoff: $(STAGE_DIR)/6_final.gds views
-	$(MAKE) --no-print-directory clock-report hold-buffers utilization scan-shift xcheck
+	$(MAKE) --no-print-directory clock-report hold-buffers utilization equiv-final scan-shift xcheck
 	signoff run signoff/beas_rre.toml
 
 # floorplan targets on the placed design, and a turned macro that the check must refuse
@@ -318,6 +319,10 @@ equiv: $(STAGE_DIR)/1_synth.v
 equiv-place: $(STAGE_DIR)/3_place.odb
 	EQUIV_DIR=$(FLOW_DIR)/equiv EQUIV_NETLIST=$(STAGE_DIR)/3_place.v EQUIV_TOP=$(TOP) EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIB)" \
 	EQUIV_RTL="$(RTL_FILES)" EQUIV_SCAN=1 $(EQUIV)
+
+equiv-final: $(STAGE_DIR)/6_final.odb
+	EQUIV_DIR=$(FLOW_DIR)/equiv_final EQUIV_NETLIST=$(STAGE_DIR)/6_final.v EQUIV_TOP=$(TOP) \
+	EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIB)" EQUIV_RTL="$(RTL_FILES)" EQUIV_SCAN=1 $(EQUIV)
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAGE_DIR)
