@@ -51,6 +51,8 @@ export CELL_LIB_TYPICAL CELL_LIB_FAST RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN LAY
 
 .PHONY: all ci ci-bench ci-model ci-early synth synth-units floorplan place cts grt route finish eco congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
 all: place
+.PHONY: gds gds-fails views clock-report clock-report-fails hold-buffers hold-buffers-fails utilization \
+	utilization-fails picture-route eco-check equiv-final signoff
 
 $(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
 	mkdir -p $@
