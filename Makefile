@@ -52,7 +52,7 @@ export CELL_LIB_TYPICAL CELL_LIB_FAST RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN LAY
 .PHONY: all ci ci-bench ci-model ci-early synth synth-units floorplan place cts grt route finish eco congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
 all: place
 .PHONY: gds gds-fails views clock-report clock-report-fails hold-buffers hold-buffers-fails utilization \
-	utilization-fails picture-route eco-check equiv-final signoff
+	utilization-fails picture-route eco-check eco-fails layer-rc-fails checks-fail equiv-final signoff
 
 $(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
 	mkdir -p $@
@@ -274,6 +274,22 @@ eco-check: $(STAGE_DIR)/5_3_fill.odb
 	grep -E 'FLW-01(6|7)' $(ECO_CHECK_DIR)/damage.log $(ECO_CHECK_DIR)/eco.log
 	! grep -q 'FLW-0160' $(ECO_CHECK_DIR)/eco.log
 	grep -E '^(setup|hold)_worst' $(ECO_CHECK_DIR)/reports/final/summary.txt
+
+# the final checks refuse a copy with one flop laid over another
+eco-fails: $(STAGE_DIR)/5_3_fill.odb
+	mkdir -p $(ECO_CHECK_DIR)/overlap
+	ECO_DAMAGE=overlap FLOW_IN=$< FLOW_OUT=$(ECO_CHECK_DIR)/overlap/eco_damaged $(PNR) \
+	    -log $(ECO_CHECK_DIR)/overlap/damage.log scripts/eco_damage.tcl > /dev/null 2>&1
+	! FLOW_DIR=$(ECO_CHECK_DIR)/overlap FLOW_IN=$(ECO_CHECK_DIR)/overlap/eco_damaged.odb \
+	    FLOW_OUT=$(ECO_CHECK_DIR)/overlap/6_final $(PNR) -log $(ECO_CHECK_DIR)/overlap/eco.log flow/eco.tcl > /dev/null 2>&1
+	grep -E 'FLW-0171|DPL-0033' $(ECO_CHECK_DIR)/overlap/damage.log $(ECO_CHECK_DIR)/overlap/eco.log
+
+# the wire estimates stop on a file that holds no extraction rules
+layer-rc-fails:
+	! python3 flow/layer_rc.py --corner slow=$(TECH_LEF)
+
+# every check of the layout shown failing on its bad input
+checks-fail: gds-fails clock-report-fails hold-buffers-fails utilization-fails eco-fails layer-rc-fails
 
 # Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports,
 # the final netlist's equivalence and the simulations of scan shift and four-state start-up, then
