@@ -76,7 +76,7 @@ set index 0
 while 1 {
     set gap [expr {[mean_latency $core_pins clk_core slow] - [mean_latency $cfg_pins clk_cfg slow]}]
     utl::info FLW 101 [format "clk_cfg mean arrival %+.3f ns from clk_core's at the slow corner" [expr {-$gap}]]
-    if {$gap <= $cts(pair_tolerance) || $index >= 12} break
+    if {$gap <= $cts(pair_tolerance) || $index >= $cts(max_delay_cells)} break
     set driver [lindex [lmap iterm [$tap(clk_cfg) getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set location [[$driver getInst] getLocation]
     set tap(clk_cfg) [buffer_loads $tap(clk_cfg) $delay_master clk_cfg_delay_$index {*}$location]

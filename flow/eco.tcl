@@ -43,6 +43,7 @@ if {![llength $faults]} {
     utl::info FLW 160 "nothing to fix: setup, hold and electrical limits are met"
 }
 set round 0
+set delay_cells 0
 while {[llength $faults] && $round < $eco(max_rounds)} {
     incr round
     utl::info FLW 161 "round $round: [join [lmap {kind value} $faults {string cat $kind " " $value}] {, }]"
@@ -65,14 +66,14 @@ while {[llength $faults] && $round < $eco(max_rounds)} {
     }
 
     # endpoints that hold repair left get a delay cell each, in front of the pin
-    set index 0
-    foreach pin [hold_endpoints] {
+    set stragglers [hold_endpoints]
+    foreach pin $stragglers {
         insert_buffer -buffer_cell $eco(delay_cell) -load_pins [list [get_full_name $pin]] \
-            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-        incr index
+            -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+        incr delay_cells
     }
-    if {$index} {
-        utl::info FLW 162 "$index hold endpoints took a delay cell"
+    if {[llength $stragglers]} {
+        utl::info FLW 162 "[llength $stragglers] hold endpoints took a delay cell"
     }
 
     # Only new and resized cells move: the others are locked through legalization.

@@ -83,8 +83,8 @@ set cts(max_skew) 0.3
 set cts(ndr) none
 # clk_core and clk_cfg enter through trunk cells placed at these shares of the way from just
 # inside the core below their north pins (0) to the die centre (1). A cell of our own at the
-# centre put two cells in series there with the tree's root and cost 0.45 ns of insertion delay
-# at the slow corner, so the trunk has its pin cell alone and the tree carries the clock south.
+# centre put two cells in series there with the tree's root and cost about 0.5 ns of insertion
+# delay at the slow corner, so the trunk has its pin cell alone and the tree carries the clock south.
 set cts(trunk_clocks) {clk_core clk_cfg}
 set cts(trunk_cell) sky130_fd_sc_hd__clkbuf_16
 set cts(trunk_inset) 15.0
@@ -93,6 +93,7 @@ set cts(trunk_stops) {0.0}
 # longer early by more than this. Routed wires delay clk_core about 0.2 ns more than clk_cfg.
 set cts(delay_cell) sky130_fd_sc_hd__clkbuf_16
 set cts(pair_tolerance) 0.0
+set cts(max_delay_cells) 12
 # Hold repair after the tree and on the global routes, at both corners. Sign-off's extraction
 # gives the clock nets 10 to 20% more capacitance than the flow's, which cost 50 ps of hold at
 # the fast corner on the clk_cfg to clk_core paths.
@@ -104,9 +105,10 @@ set cts(hold_margin) 0.15
 set grt(adjustments) {met1 0.3 met2 0.35 met3 0.2 met4 0.15}
 set grt(diode_cell) sky130_fd_sc_hd__diode_2
 set grt(antenna_margin) 30
-# decap before detailed routing: cell and capacitance in pF, and the total
-set grt(decap_cells) {sky130_fd_sc_hd__decap_12 0.042 sky130_fd_sc_hd__decap_8 0.028 sky130_fd_sc_hd__decap_6 0.020
-    sky130_fd_sc_hd__decap_4 0.014 sky130_fd_sc_hd__decap_3 0.010}
+# decap before detailed routing: each cell with its capacitance in pF, taken as 3.5 fF a site,
+# and the total
+set grt(decap_cells) {sky130_fd_sc_hd__decap_12 0.042 sky130_fd_sc_hd__decap_8 0.028 sky130_fd_sc_hd__decap_6 0.021
+    sky130_fd_sc_hd__decap_4 0.014 sky130_fd_sc_hd__decap_3 0.0105}
 set grt(decap_total) 100.0
 
 # detailed routing
