@@ -1,4 +1,4 @@
-Run 009: surviving mutants
+Run 011: surviving mutants
 ==========================
 
 Sign-off's mutant check (``--only mutants``, 6 jobs) on commit 0b18fa5 caught 26 of the 30
