@@ -306,13 +306,13 @@ check-floorplan-fails: $(STAGE_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --turn-macro $(FLOW_DIR)/turned.def --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
 	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/turned.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
 
-# CI: the bench and its mutants, the model's own test, the flow through placement with its checks,
+# CI: the bench, its mutants and coverage, the model's own test, the flow through placement with its checks,
 # equivalence of the placed netlist and the early sign-off run on the placed layout
 SIGNOFF_CONFIG := signoff/beas_rre.toml
 ci: ci-bench ci-model ci-flow equiv-place ci-early
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-bench -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench -j 8
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
