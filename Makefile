@@ -116,7 +116,7 @@ $(FLOW_DIR)/$(1).sum: FORCE $(2) $(4) $(VIEWS) | $(FLOW_DIR)
 	@flow/stamp.sh $$@ $(2) flow/$(3).tcl $(FLOW_COMMON) $(SDC_FILES) $(VIEWS) $(4)
 
 $(STAGE_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum | $(STAGE_DIR)
-	FLOW_IN=$(2) FLOW_OUT=$(STAGE_DIR)/$(1) \
+	$(5) FLOW_IN=$(2) FLOW_OUT=$(STAGE_DIR)/$(1) \
 	$(PNR) -log $(FLOW_DIR)/$(1).log flow/$(3).tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
@@ -141,7 +141,20 @@ $(eval $(call stage,5_2_route,$(STAGE_DIR)/5_1_grt.odb,drt,$(LAYER_RC)))
 
 $(eval $(call stage,5_3_fill,$(STAGE_DIR)/5_2_route.odb,finish,$(LAYER_RC)))
 
-$(eval $(call stage,6_final,$(STAGE_DIR)/5_3_fill.odb,eco,$(LAYER_RC)))
+# Parasitics of a routed stage as sign-off extracts them. The layout tool's own extraction from
+# the same rules gives clock nets 10 to 20% less capacitance, so the ECO stage and the views read
+# these (tools/README.rst).
+RCX_DIR := $(FLOW_DIR)/rcx
+EXTRACT = openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl
+
+$(RCX_DIR)/5_3_fill_slow.spef $(RCX_DIR)/5_3_fill_fast.spef &: $(STAGE_DIR)/5_3_fill.odb flow/extract.tcl
+	mkdir -p $(RCX_DIR)
+	EXTRACT_DEF=$(STAGE_DIR)/5_3_fill.def EXTRACT_STEM=$(RCX_DIR)/5_3_fill \
+	EXTRACT_CORNERS="slow $(RC_RULES_MAX) fast $(RC_RULES_MIN)" \
+	$(EXTRACT) > $(RCX_DIR)/5_3_fill.log 2>&1 || { tail -20 $(RCX_DIR)/5_3_fill.log; exit 1; }
+
+$(eval $(call stage,6_final,$(STAGE_DIR)/5_3_fill.odb,eco,$(LAYER_RC) $(RCX_DIR)/5_3_fill_slow.spef \
+	$(RCX_DIR)/5_3_fill_fast.spef,FLOW_SPEF=$(RCX_DIR)/5_3_fill))
 
 # GDS from the final DEF, with the kit's cell layouts and the SRAM's
 CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
@@ -173,7 +186,15 @@ $(VIEW_SDC): $(SDC_FILES)
 	sed -i '/^set_driving_cell/d' $(dir $@)beas_rre_common.sdc
 	! grep -q set_driving_cell $(dir $@)*.sdc
 
-$(HANDOFF_DIR)/%.done: $(STAGE_DIR)/6_final.odb $(VIEW_SDC) flow/views.tcl $(LAYER_RC)
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
+
+$(VIEW_SPEFS) &: $(STAGE_DIR)/6_final.odb flow/extract.tcl
+	mkdir -p $(HANDOFF_DIR)
+	EXTRACT_DEF=$(STAGE_DIR)/6_final.def EXTRACT_STEM=$(HANDOFF_DIR)/$(TOP) \
+	EXTRACT_CORNERS="slow $(RC_RULES_MAX) typical $(RC_RULES_NOM) fast $(RC_RULES_MIN)" \
+	$(EXTRACT) > $(FLOW_DIR)/views_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/views_extract.log; exit 1; }
+
+$(HANDOFF_DIR)/%.done: $(STAGE_DIR)/6_final.odb $(HANDOFF_DIR)/$(TOP)_%.spef $(VIEW_SDC) flow/views.tcl $(LAYER_RC)
 	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) FLOW_IN=$< \
 	$(PNR) -log $(FLOW_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/views_$*.log; exit 1; }
 	touch $@
@@ -265,22 +286,24 @@ $(FLOW_DIR)/beas_rre_route.png: $(STAGE_DIR)/6_final.odb flow/picture_route.tcl
 # The ECO stage on a copy with delay cells on the worst setup paths, which it must mend and
 # route again without a violation
 ECO_CHECK_DIR := $(FLOW_DIR)/eco_check
-eco-check: $(STAGE_DIR)/5_3_fill.odb
+eco-check: $(STAGE_DIR)/5_3_fill.odb $(RCX_DIR)/5_3_fill_slow.spef
 	mkdir -p $(ECO_CHECK_DIR)
-	FLOW_IN=$< FLOW_OUT=$(ECO_CHECK_DIR)/eco_damaged $(PNR) -log $(ECO_CHECK_DIR)/damage.log \
-	    scripts/eco_damage.tcl > /dev/null 2>&1 || { tail -20 $(ECO_CHECK_DIR)/damage.log; exit 1; }
-	FLOW_DIR=$(ECO_CHECK_DIR) FLOW_IN=$(ECO_CHECK_DIR)/eco_damaged.odb FLOW_OUT=$(ECO_CHECK_DIR)/6_final \
-	    $(PNR) -log $(ECO_CHECK_DIR)/eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(ECO_CHECK_DIR)/eco.log; exit 1; }
+	FLOW_SPEF=$(RCX_DIR)/5_3_fill FLOW_IN=$< FLOW_OUT=$(ECO_CHECK_DIR)/eco_damaged $(PNR) \
+	    -log $(ECO_CHECK_DIR)/damage.log scripts/eco_damage.tcl > /dev/null 2>&1 || { tail -20 $(ECO_CHECK_DIR)/damage.log; exit 1; }
+	FLOW_DIR=$(ECO_CHECK_DIR) FLOW_SPEF=$(ECO_CHECK_DIR)/eco_damaged FLOW_IN=$(ECO_CHECK_DIR)/eco_damaged.odb \
+	    FLOW_OUT=$(ECO_CHECK_DIR)/6_final $(PNR) -log $(ECO_CHECK_DIR)/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_CHECK_DIR)/eco.log; exit 1; }
 	grep -E 'FLW-01(6|7)' $(ECO_CHECK_DIR)/damage.log $(ECO_CHECK_DIR)/eco.log
 	! grep -q 'FLW-0160' $(ECO_CHECK_DIR)/eco.log
 	grep -E '^(setup|hold)_worst' $(ECO_CHECK_DIR)/reports/final/summary.txt
 
 # the final checks refuse a copy with one flop laid over another
-eco-fails: $(STAGE_DIR)/5_3_fill.odb
+eco-fails: $(STAGE_DIR)/5_3_fill.odb $(RCX_DIR)/5_3_fill_slow.spef
 	mkdir -p $(ECO_CHECK_DIR)/overlap
-	ECO_DAMAGE=overlap FLOW_IN=$< FLOW_OUT=$(ECO_CHECK_DIR)/overlap/eco_damaged $(PNR) \
+	ECO_DAMAGE=overlap FLOW_SPEF=$(RCX_DIR)/5_3_fill FLOW_IN=$< FLOW_OUT=$(ECO_CHECK_DIR)/overlap/eco_damaged $(PNR) \
 	    -log $(ECO_CHECK_DIR)/overlap/damage.log scripts/eco_damage.tcl > /dev/null 2>&1
-	! FLOW_DIR=$(ECO_CHECK_DIR)/overlap FLOW_IN=$(ECO_CHECK_DIR)/overlap/eco_damaged.odb \
+	! FLOW_DIR=$(ECO_CHECK_DIR)/overlap FLOW_SPEF=$(ECO_CHECK_DIR)/overlap/eco_damaged \
+	    FLOW_IN=$(ECO_CHECK_DIR)/overlap/eco_damaged.odb \
 	    FLOW_OUT=$(ECO_CHECK_DIR)/overlap/6_final $(PNR) -log $(ECO_CHECK_DIR)/overlap/eco.log flow/eco.tcl > /dev/null 2>&1
 	grep -E 'FLW-0171|DPL-0033' $(ECO_CHECK_DIR)/overlap/damage.log $(ECO_CHECK_DIR)/overlap/eco.log
 

@@ -8,19 +8,19 @@ set_propagated_clock [all_clocks]
 dont_use_cells
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 
+# parasitics extracted from the input as sign-off extracts them
 set block [ord::get_db_block]
-set stem $::env(FLOW_DIR)/[file tail [file rootname $::env(FLOW_IN)]]
 foreach corner $corners(flow) {
-    read_spef -corner $corner $stem.$corner.spef
+    read_spef -corner $corner $::env(FLOW_SPEF)_$corner.spef
 }
 
-# what is left to fix: setup and hold misses, and slew, capacitance and fanout violators
+# what is left to fix: setup misses, hold below its margin, and slew, capacitance and fanout violators
 proc eco_faults {} {
     set faults {}
     if {[worst_slack -max] < 0} {
         dict set faults setup [format "%.3f ns" [worst_slack -max]]
     }
-    if {[worst_slack -min] < 0} {
+    if {[worst_slack -min] < $::eco(hold_margin)} {
         dict set faults hold [format "%.3f ns" [worst_slack -min]]
     }
     with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
@@ -40,7 +40,7 @@ proc hold_endpoints {} {
 
 set faults [eco_faults]
 if {![llength $faults]} {
-    utl::info FLW 160 "nothing to fix: setup, hold and electrical limits are met"
+    utl::info FLW 160 "nothing to fix: setup, hold with its margin and electrical limits are met"
 }
 set round 0
 set delay_cells 0
@@ -61,7 +61,7 @@ while {[llength $faults] && $round < $eco(max_rounds)} {
     if {[dict exists $faults setup]} {
         repair_timing -setup
     }
-    if {[worst_slack -min] < 0} {
+    if {[dict exists $faults hold]} {
         repair_timing -hold -hold_margin $eco(hold_margin)
     }
 

@@ -94,10 +94,9 @@ set cts(trunk_stops) {0.0}
 set cts(delay_cell) sky130_fd_sc_hd__clkbuf_16
 set cts(pair_tolerance) 0.0
 set cts(max_delay_cells) 12
-# Hold repair after the tree and on the global routes, at both corners. Sign-off's extraction
-# gives the clock nets 10 to 20% more capacitance than the flow's, which cost 50 ps of hold at
-# the fast corner on the clk_cfg to clk_core paths.
-set cts(hold_margin) 0.15
+# Hold repair after the tree and on the global routes, at both corners. The ECO stage makes up
+# what sign-off's extraction takes off the clk_cfg to clk_core paths (run 012).
+set cts(hold_margin) 0.12
 
 # Global routing. met1 keeps back fewer tracks than route(adjustments) gives the placement's
 # estimate: the router already counts the met1 rails as blockages, a quarter of met1's tracks,
@@ -118,7 +117,8 @@ set drt(or_seed) 0
 # fill
 set fill(cells) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# ECO on the routed design
-set eco(hold_margin) 0.05
+# ECO on the routed design, on parasitics extracted as sign-off extracts them. Hold is repaired
+# where it falls below this margin.
+set eco(hold_margin) 0.1
 set eco(delay_cell) sky130_fd_sc_hd__dlygate4sd3_1
 set eco(max_rounds) 3

@@ -1,4 +1,5 @@
-# Hand-off views of the final layout at one corner: Liberty and SPEF, with the LEF abstract at the slow corner
+# Hand-off views of the final layout at one corner: Liberty from the corner's SPEF, with the LEF abstract
+# and netlist at the slow corner
 
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(VIEW_CORNER)
@@ -11,8 +12,6 @@ read_db $::env(FLOW_IN)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $::env([dict get $corner_rules $corner])
-write_spef $out/$::env(TOP)_$corner.spef
 read_spef $out/$::env(TOP)_$corner.spef
 
 set library [file rootname [file tail $::env([dict get $corner_lib $corner])]]

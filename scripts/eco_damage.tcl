@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 load_stage $corners(flow)
 set_propagated_clock [all_clocks]
 foreach corner $corners(flow) {
-    read_spef -corner $corner $::env(FLOW_DIR)/[file tail [file rootname $::env(FLOW_IN)]].$corner.spef
+    read_spef -corner $corner $::env(FLOW_SPEF)_$corner.spef
 }
 
 set db [ord::get_db]
@@ -20,7 +20,7 @@ if {[info exists ::env(ECO_DAMAGE)] && $::env(ECO_DAMAGE) eq "overlap"} {
     utl::info FLW 171 "[$moved getName] now lies over [[lindex $flops 1] getName]"
     write_db $::env(FLOW_OUT).odb
     foreach corner $corners(flow) {
-        file copy -force $::env(FLOW_DIR)/[file tail [file rootname $::env(FLOW_IN)]].$corner.spef $::env(FLOW_OUT).$corner.spef
+        file copy -force $::env(FLOW_SPEF)_$corner.spef $::env(FLOW_OUT)_$corner.spef
     }
     exit
 }
@@ -42,5 +42,5 @@ utl::info FLW 170 "$swapped buffers on the worst setup paths became delay cells"
 report_checks -path_delay max -format end -group_path_count 3
 write_db $::env(FLOW_OUT).odb
 foreach corner $corners(flow) {
-    file copy -force $::env(FLOW_DIR)/[file tail [file rootname $::env(FLOW_IN)]].$corner.spef $::env(FLOW_OUT).$corner.spef
+    file copy -force $::env(FLOW_SPEF)_$corner.spef $::env(FLOW_OUT)_$corner.spef
 }
