@@ -305,7 +305,7 @@ eco-fails: $(STAGE_DIR)/5_3_fill.odb $(RCX_DIR)/5_3_fill_slow.spef
 	! FLOW_DIR=$(ECO_CHECK_DIR)/overlap FLOW_SPEF=$(ECO_CHECK_DIR)/overlap/eco_damaged \
 	    FLOW_IN=$(ECO_CHECK_DIR)/overlap/eco_damaged.odb \
 	    FLOW_OUT=$(ECO_CHECK_DIR)/overlap/6_final $(PNR) -log $(ECO_CHECK_DIR)/overlap/eco.log flow/eco.tcl > /dev/null 2>&1
-	grep -E 'FLW-0171|DPL-0033' $(ECO_CHECK_DIR)/overlap/damage.log $(ECO_CHECK_DIR)/overlap/eco.log
+	grep -E 'FLW-0171|ERROR' $(ECO_CHECK_DIR)/overlap/damage.log $(ECO_CHECK_DIR)/overlap/eco.log
 
 # the wire estimates stop on a file that holds no extraction rules
 layer-rc-fails:

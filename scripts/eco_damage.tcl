@@ -12,11 +12,13 @@ foreach corner $corners(flow) {
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# With ECO_DAMAGE=overlap, one flop is laid over its neighbour instead, which the final checks refuse.
+# With ECO_DAMAGE=overlap, one flop is fixed over another instead, which the final checks refuse.
 if {[info exists ::env(ECO_DAMAGE)] && $::env(ECO_DAMAGE) eq "overlap"} {
     set flops [instances_of sky130_fd_sc_hd__sdfxtp_1]
     set moved [lindex $flops 0]
     $moved setLocation {*}[[lindex $flops 1] getLocation]
+    $moved setPlacementStatus FIRM
+    [lindex $flops 1] setPlacementStatus FIRM
     utl::info FLW 171 "[$moved getName] now lies over [[lindex $flops 1] getName]"
     write_db $::env(FLOW_OUT).odb
     foreach corner $corners(flow) {
