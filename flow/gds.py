@@ -1,6 +1,7 @@
 """Stream a routed DEF to GDS with the cells' and macros' own layouts."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -15,7 +16,9 @@ def read_def(path, lefs, layer_map):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = layer_map
-    config.lef_files = lefs
+    # The reader looks for relative LEF paths beside the DEF. Unread, every cell becomes an
+    # empty dummy, and a flipped cell then turns about its corner instead of its box.
+    config.lef_files = [os.path.abspath(lef) for lef in lefs]
     config.read_lef_with_def = False
     config.produce_cell_outlines = False
     config.produce_via_geometry = True
