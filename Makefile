@@ -319,7 +319,7 @@ checks-fail: gds-fails clock-report-fails hold-buffers-fails utilization-fails e
 # the sign-off run itself
 signoff: $(STAGE_DIR)/6_final.gds views
 	$(MAKE) --no-print-directory clock-report hold-buffers utilization equiv-final scan-shift xcheck
-	signoff run signoff/beas_rre.toml
+	signoff run signoff/beas_rre.toml $(SIGNOFF_ARGS)
 
 # floorplan targets on the placed design, and a turned macro that the check must refuse
 check-floorplan: $(STAGE_DIR)/3_place.odb
