@@ -57,11 +57,15 @@ all: place
 $(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
 	mkdir -p $@
 
-# SRAM views: the Liberty loses the 0.04 ns limit on address and mask pins, and each input pin
-# of the LEF gets a gate area, so that antenna repair sees the nets that end on the macro
+# SRAM views. The Liberty's 0.04 ns limit on address and mask pins lies below what any sky130hd
+# driver reaches at the slow corner; the copy holds them to 0.5 ns, the library's own default that
+# its other input pins keep, so that repair drives every SRAM input within 0.5 ns. Each input pin
+# of the LEF gets a gate area, so that antenna repair sees the nets that end on the macro.
 $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib | $(VIEW_DIR)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@.tmp
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@.tmp
 	! grep -q 'max_transition *: *0\.04' $@.tmp
+	test $$(grep -c 'max_transition : 0.5 ;' $@.tmp) -eq 3
+	grep -q 'default_max_transition *: *0\.5 *;' $@.tmp
 	mv $@.tmp $@
 
 $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef | $(VIEW_DIR)
@@ -321,13 +325,16 @@ signoff: $(STAGE_DIR)/6_final.gds views
 	$(MAKE) --no-print-directory clock-report hold-buffers utilization equiv-final scan-shift xcheck
 	signoff run signoff/beas_rre.toml $(SIGNOFF_ARGS)
 
-# floorplan targets on the placed design, and a turned macro that the check must refuse
+# floorplan targets on the placed design, and a turned macro and a grown die that the check must refuse
 check-floorplan: $(STAGE_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
+	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --limits signoff/beas_rre.limits.toml --lef $(CELL_LEF) $(SRAM_LEF)
 
 check-floorplan-fails: $(STAGE_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --turn-macro $(FLOW_DIR)/turned.def --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
-	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/turned.def --settings flow/settings.tcl --lef $(CELL_LEF) $(SRAM_LEF)
+	python3 scripts/check_floorplan.py --turn-macro $(FLOW_DIR)/turned.def --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --limits signoff/beas_rre.limits.toml --lef $(CELL_LEF) $(SRAM_LEF)
+	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/turned.def --settings flow/settings.tcl --limits signoff/beas_rre.limits.toml --lef $(CELL_LEF) $(SRAM_LEF)
+	python3 scripts/check_floorplan.py --grow-die $(FLOW_DIR)/grown.def --def $(STAGE_DIR)/3_place.def --settings flow/settings.tcl --limits signoff/beas_rre.limits.toml --lef $(CELL_LEF) $(SRAM_LEF)
+	! python3 scripts/check_floorplan.py --def $(FLOW_DIR)/grown.def --settings flow/settings.tcl --limits signoff/beas_rre.limits.toml --lef $(CELL_LEF) $(SRAM_LEF) > $(FLOW_DIR)/grown.txt
+	grep 'FAIL  die .* fixed at' $(FLOW_DIR)/grown.txt
 
 # CI: the bench, its mutants and coverage, the model's own test, the flow through placement with its checks,
 # equivalence of the placed netlist and the early sign-off run on the placed layout

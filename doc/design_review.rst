@@ -1,12 +1,14 @@
 beas-rre design review
 ======================
 
-The plan was reviewed before design work by engineers who had only the
-requirements and the plan, each working concrete cases through it. A second
-reading of the plan added the cases S1 to S5. Every row below was checked
-against the plan and the kit's data, and the plan was changed where the
-"fix" column says so. The last column names the test or run that covers the
-row; where that test does not exist yet, the README lists it as open.
+Before design work, the plan was reviewed by reading it against the
+requirements alone and working concrete cases through it step by step: area and
+pin counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. A second reading of
+the plan added the cases S1 to S5. Each row below gives a fault shown by a
+failing case, and the plan was changed where the "fix" column says so. The last
+column names the test or run that covers the row. Where that test does not
+exist yet, the README lists the row as open.
 
 .. list-table::
    :header-rows: 1

@@ -339,9 +339,15 @@ Floorplan
 ---------
 
 The die is a 1.4:1 rectangle sized for 45% utilization with the macros
-counted. The eight macros take 2.28 mm2 and the standard cells about
-0.5 mm2, which gives a core near 2,940 x 2,100 um (recomputed from the first
-synthesis). Set A stands as a stack of four macros near the west side and set
+counted, and its outline was fixed at the RTL freeze. The frozen netlist has
+457,743 um2 of standard cells with every flop counted as its scan flop, and
+the eight macros take 2,276,308 um2. At 45% that asks for a core of
+6,075,669 um2, which at 1.4:1 and snapped up to the site (0.46 um) and the
+row (2.72 um) is 2,916.86 x 2,083.52 um. A core margin of 10 um, snapped the same
+way, gives 10.12 um at the sides and 10.88 um at the top and bottom, so the
+die is 2,937.10 x 2,105.28 um (6,183,418 um2, within the limit of
+6,190,000 um2). The floorplan reads the die from the flow's settings rather
+than from the netlist, so a later fix to the RTL or an ECO cannot move it. Set A stands as a stack of four macros near the west side and set
 B near the east side, with 60 um channels between macros and an outer
 channel of at least 30 um beside each stack. Each macro's port-0 control edge,
 with ``clk0``, faces the centre (west stack mirrored, east stack as drawn), so

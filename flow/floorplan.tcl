@@ -8,7 +8,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# core size from the cell area (flops counted as their scan twins) and the macros
+# The outline comes from the settings. The cell area (flops counted as their scan twins) and the
+# macros give the utilization that the log reports against the target that sized the outline.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -25,28 +26,8 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {($cell_area + $macro_area) / $fp(utilization)}]
-set core_width [expr {sqrt($core_area * $fp(aspect))}]
-set core_height [expr {$core_width / $fp(aspect)}]
 
-# The two stacks and the corridor set a least size, which a small netlist falls back to.
-set sram [$db findMaster $kit(sram)]
-set macro_width [expr {double([$sram getWidth]) / $dbu}]
-set macro_height [expr {double([$sram getHeight]) / $dbu}]
-set stack_pitch [expr {round(($macro_height + $fp(macro_channel)) / $fp(sram_top_pitch)) * $fp(sram_top_pitch)}]
-set stack_height [expr {3 * $stack_pitch + $macro_height}]
-set least_width [expr {$fp(corridor) + 2 * ($fp(outer_channel) + $macro_width) + 200.0}]
-set least_height [expr {$stack_height + 2 * ($fp(sram_top_pitch) + 28.0)}]
-if {$core_width < $least_width} {
-    utl::warn FLW 1 "core width [format %.0f $core_width] um is below the stacks' [format %.0f $least_width] um"
-    set core_width $least_width
-}
-if {$core_height < $least_height} {
-    utl::warn FLW 2 "core height [format %.0f $core_height] um is below the stacks' [format %.0f $least_height] um"
-    set core_height $least_height
-}
-
-# snap to sites and rows
+# snap the core margin to sites and rows
 foreach lib [$db getLibs] {
     set site [$lib findSite $kit(site)]
     if {$site ne "NULL"} break
@@ -55,12 +36,30 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_x [expr {ceil($fp(core_margin) / $site_width) * $site_width}]
 set core_y [expr {ceil($fp(core_margin) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width $fp(die_width)
+set die_height $fp(die_height)
+set core_width [expr {$die_width - 2 * $core_x}]
+set core_height [expr {$die_height - 2 * $core_y}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        utl::error FLW 1 "the settings' outline leaves a core side of $size um, not a multiple of $step um"
+    }
+}
+
+# The two stacks and the corridor need a least size.
+set sram [$db findMaster $kit(sram)]
+set macro_width [expr {double([$sram getWidth]) / $dbu}]
+set macro_height [expr {double([$sram getHeight]) / $dbu}]
+set stack_pitch [expr {round(($macro_height + $fp(macro_channel)) / $fp(sram_top_pitch)) * $fp(sram_top_pitch)}]
+set stack_height [expr {3 * $stack_pitch + $macro_height}]
+set least_width [expr {$fp(corridor) + 2 * ($fp(outer_channel) + $macro_width) + 200.0}]
+set least_height [expr {$stack_height + 2 * ($fp(sram_top_pitch) + 28.0)}]
+if {$core_width < $least_width || $core_height < $least_height} {
+    utl::error FLW 2 [format "core %.0f x %.0f um is below the stacks' %.0f x %.0f um" \
+        $core_width $core_height $least_width $least_height]
+}
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
-set die_width [expr {$core_right + $core_x}]
-set die_height [expr {$core_top + $core_y}]
 
 initialize_floorplan -site $kit(site) \
     -die_area [list 0 0 $die_width $die_height] \
@@ -124,7 +123,56 @@ foreach {stack x orientation} [list $set_a $west_x MY $set_b $east_x R0] {
     }
 }
 
-# Slices: their registers are held to their end of the corridor, and their logic follows.
+# Cells of the logic in front of a group's registers: a cell joins when every load of its outputs
+# is already in the group. Flat synthesis names only the registers by their unit.
+proc add_fanin_logic {group region} {
+    set members {}
+    foreach inst [$group getInsts] {
+        dict set members [$inst getName] 1
+    }
+    set added 0
+    set front [$group getInsts]
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set cell [$driver getInst]
+                    set master [$cell getMaster]
+                    if {[dict exists $members [$cell getName]] || [$master isBlock] || [$master isSequential]
+                        || [$cell getGroup] ne "NULL"} continue
+                    set inside 1
+                    foreach output [$cell getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                        if {[llength [[$output getNet] getBTerms]]} {
+                            set inside 0
+                        }
+                        foreach load [[$output getNet] getITerms] {
+                            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                                set inside 0
+                            }
+                        }
+                    }
+                    if {!$inside} continue
+                    $group addInst $cell
+                    $region addInst $cell
+                    dict set members [$cell getName] 1
+                    lappend next $cell
+                    incr added
+                }
+            }
+        }
+        set front $next
+    }
+    return $added
+}
+
+# Slices: their registers are held to their end of the corridor, and so is the logic that feeds
+# only them. Left outside, that logic stood in one row along the region's edge, where global
+# routing overflowed.
 foreach {unit end} $fp(slices) {
     if {$end eq "south"} {
         set bottom $core_y
@@ -144,7 +192,8 @@ foreach {unit end} $fp(slices) {
             incr count
         }
     }
-    utl::info FLW 8 "$count cells of $unit held to the $end end of the corridor"
+    set logic [add_fanin_logic $group $region]
+    utl::info FLW 8 "$count registers and $logic logic cells of $unit held to the $end end of the corridor"
 }
 
 # taps, with rows cut around the macros

@@ -19,6 +19,8 @@ foreach {layer adjustment} $grt(adjustments) {
 }
 set reports $::env(FLOW_DIR)/reports/grt
 file mkdir $reports
+# the router writes no report when nothing overflows, so an old one must not stand
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 load_stage
 dont_use_cells
 
-global_placement -skip_io -density $place(density) -pad_left $place(pad_left) -pad_right $place(pad_right) \
+global_placement -density $place(density) -pad_left $place(pad_left) -pad_right $place(pad_right) \
     -random_seed $place(seed)
 
 stitch_chains
@@ -16,7 +16,7 @@ buffer_ports
 repair_design
 
 # a second, timing-driven pass lets the new buffers and the chains settle
-global_placement -skip_io -incremental -timing_driven -density $place(density) \
+global_placement -incremental -timing_driven -density $place(density) \
     -pad_left $place(pad_left) -pad_right $place(pad_right) -random_seed $place(seed)
 estimate_parasitics -placement
 repair_design

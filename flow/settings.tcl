@@ -21,6 +21,12 @@ set route(power_top) met5
 set route(adjustments) {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
 
 # floorplan
+# The outline is fixed at the RTL freeze (specification, section "Outline"): the 1.4:1 core that
+# 45% utilization gave the frozen netlist with its flops counted as scan flops and the macros
+# counted, 2916.86 x 2083.52 um, inset by the core margin snapped to the site (10.12 um) and the
+# row (10.88 um). The floorplan takes the die from here, so that no later netlist moves it.
+set fp(die_width) 2937.10
+set fp(die_height) 2105.28
 set fp(utilization) 0.45
 set fp(aspect) 1.4
 set fp(core_margin) 10.0
@@ -66,7 +72,9 @@ set pdn(met5_pitch) 60.0
 set pdn(met5_offset) 20.0
 
 # placement
-set place(density) 0.50
+# At 0.5 the engine sat in a tight block north of the centre and global routing overflowed in
+# its middle, while the centre column south of it stayed empty.
+set place(density) 0.35
 set place(pad_left) 0
 set place(pad_right) 0
 set place(seed) 1
@@ -94,9 +102,10 @@ set cts(trunk_stops) {0.0}
 set cts(delay_cell) sky130_fd_sc_hd__clkbuf_16
 set cts(pair_tolerance) 0.0
 set cts(max_delay_cells) 12
-# Hold repair after the tree and on the global routes, at both corners. The ECO stage makes up
-# what sign-off's extraction takes off the clk_cfg to clk_core paths (run 012).
-set cts(hold_margin) 0.12
+# Hold repair after the tree and on the global routes, at both corners. The margin covers what
+# routed and extracted wires took off hold on the clk_cfg to clk_core paths in run 012 (0.047 ns);
+# the ECO stage mends what is left on sign-off's extraction.
+set cts(hold_margin) 0.05
 
 # Global routing. met1 keeps back fewer tracks than route(adjustments) gives the placement's
 # estimate: the router already counts the met1 rails as blockages, a quarter of met1's tracks,
@@ -118,7 +127,8 @@ set drt(or_seed) 0
 set fill(cells) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ECO on the routed design, on parasitics extracted as sign-off extracts them. Hold is repaired
-# where it falls below this margin.
-set eco(hold_margin) 0.1
+# where it falls below this margin, which covers the ECO's own routing changes. On the same
+# extraction the flow read hold within 0.004 ns of the sign-off run (runs 012 and 014).
+set eco(hold_margin) 0.02
 set eco(delay_cell) sky130_fd_sc_hd__dlygate4sd3_1
 set eco(max_rounds) 3

@@ -2,6 +2,7 @@
 """Holds a placed DEF and the flow's settings to the floorplan of beas_rre."""
 import argparse
 import re
+import tomllib
 import subprocess
 import sys
 
@@ -112,6 +113,16 @@ def turn_first_macro(text, macro_master, output):
     print(f"wrote {output} with one macro turned from {found.group(2)} to {turned}")
 
 
+def grow_die(text, output):
+    found = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+    if not found:
+        sys.exit("check_floorplan: no die to grow")
+    x1, y1 = int(found.group(3)), int(found.group(4))
+    grown = f"DIEAREA ( {found.group(1)} {found.group(2)} ) ( {x1 + x1 // 100} {y1} )"
+    open(output, "w").write(text[:found.start()] + grown + text[found.end():])
+    print(f"wrote {output} with the die 1% wider")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -119,7 +130,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for sizes")
     parser.add_argument("--turn-macro", metavar="OUT",
                         help="only write a copy of the DEF with the first macro turned, for the check to refuse")
+    parser.add_argument("--grow-die", metavar="OUT",
+                        help="only write a copy of the DEF with the die 1%% wider, for the check to refuse")
     parser.add_argument("--utilization-tolerance", type=float, default=0.05)
+    parser.add_argument("--limits", required=True, help="the limits file, whose die_area_um2 goal bounds the die")
     args = parser.parse_args()
 
     try:
@@ -130,8 +144,18 @@ def main():
         print(f"check_floorplan: can't read the inputs: {error}", file=sys.stderr)
         return 2
 
+    try:
+        goals = tomllib.load(open(args.limits, "rb")).get("goal", [])
+        args.max_die_area = float(next(g["max"] for g in goals if g.get("figure") == "die_area_um2"))
+    except (OSError, tomllib.TOMLDecodeError, StopIteration, KeyError) as error:
+        print(f"check_floorplan: no die_area_um2 goal in {args.limits}: {error!r}", file=sys.stderr)
+        return 2
+
     fp = lambda key: float(settings[("fp", key)])
     sram = settings[("kit", "sram")]
+    if args.grow_die:
+        grow_die(text, args.grow_die)
+        return 0
     if args.turn_macro:
         turn_first_macro(text, sram, args.turn_macro)
         return 0
@@ -159,6 +183,12 @@ def main():
     target = fp("utilization")
     check.expect(abs(utilization - target) <= args.utilization_tolerance,
                  f"utilization {100 * utilization:.1f}% with macros, target {100 * target:.0f}%")
+    # the outline fixed at the freeze, and the locked goal on its area
+    die_w, die_h = die_x1 - die_x0, die_y1 - die_y0
+    check.expect(abs(die_w - fp("die_width")) < 0.005 and abs(die_h - fp("die_height")) < 0.005,
+                 f"die {die_w:.2f} x {die_h:.2f} um, fixed at {fp('die_width'):.2f} x {fp('die_height'):.2f}")
+    check.expect(die_w * die_h <= args.max_die_area,
+                 f"die area {die_w * die_h:,.0f} um2, at most {args.max_die_area:,.0f}")
     check.expect(abs((core_x1 - core_x0) / (core_y1 - core_y0) - fp("aspect")) < 0.05,
                  f"core {core_x1 - core_x0:.0f} x {core_y1 - core_y0:.0f} um, aspect {fp('aspect')}")
 

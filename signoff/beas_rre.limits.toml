@@ -99,3 +99,9 @@ max = 17600
 [[goal]]
 figure = "bench_max_slot_cycles"
 max = 1100
+
+# outline fixed at RTL freeze: the 1.4:1 rectangle that a 45% starting utilization gives,
+# macros counted (2,937 x 2,105 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6190000
