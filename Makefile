@@ -339,7 +339,7 @@ check-floorplan-fails: $(STAGE_DIR)/3_place.odb
 # CI: the bench, its mutants and coverage, the model's own test, the flow through placement with its checks,
 # equivalence of the placed netlist and the early sign-off run on the placed layout
 SIGNOFF_CONFIG := signoff/beas_rre.toml
-ci: ci-bench ci-model ci-flow equiv-place ci-early
+ci: ci-bench ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench -j 8
@@ -419,3 +419,25 @@ xcheck-fails: $(STAGE_DIR)/1_synth.v
 	! $(XCHECK) --name no_reset --work $(DFT_DIR)/xcheck/no_reset \
 	    $(CELL_MODELS) $(SRAM_MODEL) $(DFT_DIR)/xcheck/no_reset/netlist.v tb/xcheck/tb_xcheck.sv
 	grep '^output m_raw_tvalid: unknown' $(DFT_DIR)/xcheck/no_reset/xcheck.log
+
+# Reset-domain crossings of the synthesized and the final netlist, judged against the table of
+# accepted ones, and a copy in which ev_drop keeps an asynchronous core reset, which the check
+# must refuse
+RESET_CROSSINGS_DIR := $(FLOW_DIR)/reports/reset_crossings
+RESET_CROSSINGS = python3 scripts/reset_crossings.py check --liberty $(CELL_LIB) --liberty $(SRAM_LIB) \
+	--table constraints/reset_crossings.tsv --reset-inputs rst_core_n,rst_cfg_n,rst_rx_n,rst_fab_n \
+	--hold test_mode=0 --hold scan_en=0
+
+.PHONY: reset-crossings reset-crossings-final reset-crossings-fails
+reset-crossings: $(STAGE_DIR)/1_synth.v $(SRAM_LIB)
+	$(RESET_CROSSINGS) --netlist $< --report $(RESET_CROSSINGS_DIR)/synth.txt
+
+reset-crossings-final: $(STAGE_DIR)/6_final.odb $(SRAM_LIB)
+	$(RESET_CROSSINGS) --netlist $(STAGE_DIR)/6_final.v --report $(RESET_CROSSINGS_DIR)/final.txt
+
+reset-crossings-fails: $(STAGE_DIR)/1_synth.v $(SRAM_LIB)
+	python3 scripts/reset_crossings.py break --netlist $< --register u_ingest.ev_drop \
+	    --neighbour u_ingest.drop_event --out $(RESET_CROSSINGS_DIR)/broken/netlist.v
+	! $(RESET_CROSSINGS) --netlist $(RESET_CROSSINGS_DIR)/broken/netlist.v \
+	    --report $(RESET_CROSSINGS_DIR)/broken/report.txt > /dev/null
+	grep '^UNTABLED rst_core_n u_ingest\.ev_drop -> u_regs\.events\[\*\]' $(RESET_CROSSINGS_DIR)/broken/report.txt

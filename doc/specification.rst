@@ -30,7 +30,8 @@ Framing
 ~~~~~~~
 
 The ingest counts taps from 0. A round is accepted only when ``s_cir_tlast``
-comes with tap 2,047.
+comes with tap 2,047. An accepted round waits three ``clk_core`` cycles
+before it is offered to the engine, and the FIFO is not read in that time.
 
 * A tap with ``s_cir_tlast`` before tap 2,047 ends the round early. The round
   is dropped, ``EVENTS.dropped`` is set and ``DROP_COUNT`` counts it. The next
@@ -40,7 +41,8 @@ comes with tap 2,047.
   the tap after that is tap 0.
 * A reset of either side of the CIR FIFO drops the round in flight if it has
   at least one tap, and counts it, unless ``rst_core_n`` itself is asserted
-  (the count then restarts). The tail of a round cut by a reset ends with an
+  (the count then restarts). A round that is still waiting after its last
+  tap counts as in flight. The tail of a round cut by a reset ends with an
   early ``s_cir_tlast``, so it is dropped by the first rule.
 
 A dropped round's set is never handed to the engine, and the ingest refills
@@ -291,10 +293,23 @@ paths cover, and can never clear them inside the sampling domain's setup and
 hold window. The committed configuration's data have no reset, so a take
 always copies stable values.
 
+The register write channel (the write handshake flops and the staging
+registers) also resets synchronously from that copy, so ``rst_cfg_n`` clears
+them on the second or third ``clk_cfg`` edge after it falls, never near an
+edge. A commit therefore copies either the whole staging set or nothing. An
+asynchronous clear there could meet a commit edge and leave a mixed committed
+set that a take copies before the committed ``enable`` is cleared.
+
 The CIR FIFO's read side is held in reset by either ``rst_core_n`` or
 ``rst_rx_n``, and its write side by either, each released in its own domain.
 The raw reset of the other side asserts the reset at once, so a side never
-reads a pointer of the other side while that pointer is being cleared.
+reads a pointer of the other side while that pointer is being cleared. A
+``rst_rx_n`` that clears the read side on the ingest's clock edge can leave
+the ingest with a mixed view of that edge. The ingest sees the read side's
+reset through a two-flop synchronizer, at most three edges later, and then
+drops the round, which is why an accepted round waits three cycles. If the
+edge that the reset met was the one that took the round's last tap, the drop
+may go uncounted.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,8 +327,10 @@ reset            effect
                  staging and committed registers keep their values; events in
                  flight may be lost, but no event is raised by the reset.
 ``rst_cfg_n``    Staging registers, committed ``enable``, status, events and
-                 ``irq`` return to their defaults. The AXI4-Lite port is not
-                 ready during the reset. The engine finishes its round on its
+                 ``irq`` return to their defaults, the write channel and
+                 staging from the second or third ``clk_cfg`` edge. The
+                 AXI4-Lite port is not ready during the reset (the write
+                 channel from that edge). The engine finishes its round on its
                  shadows, and takes no new round until ``enable`` is committed
                  again. Records keep flowing.
 ``rst_fab_n``    Both slices empty. ``s_raw_tready`` and ``m_raw_tvalid`` are low

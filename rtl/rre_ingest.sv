@@ -4,6 +4,8 @@
 // waits in the fill set, and the FIFO is not read, until the sequencer takes
 // it. An early tlast, a tap 2,047 without tlast, or a reset of the FIFO in
 // mid-round drops the round, which is counted and raises a two-cycle event.
+// An accepted round waits three cycles before it is offered, so that a FIFO
+// reset that met its last tap reaches the ingest first and drops it.
 module rre_ingest (
   input  logic        clk_rx,
   input  logic        clk_core,
@@ -45,6 +47,7 @@ module rre_ingest (
   logic        drop_event;
   logic        drop_stretch;
   logic        round_ready_next;
+  logic [2:0]  accept_wait;
   logic        fill_clk;
 
   rre_cir_fifo u_fifo (
@@ -64,21 +67,22 @@ module rre_ingest (
   );
 
   // framing
-  assign tap_ready        = ~round_ready & ~fifo_reset;
+  assign tap_ready        = ~round_ready & ~(|accept_wait) & ~fifo_reset;
   assign consume          = tap_valid & tap_ready;
   assign tap_last         = tap_word[32];
   assign final_tap        = (tap_index == 11'd2047);
   assign keep             = consume & ~discarding;
   assign accept           = keep & tap_last & final_tap;
   assign framing_drop     = keep & (tap_last ^ final_tap);
-  assign reset_drop       = fifo_reset & (tap_index != 11'd0);
+  assign reset_drop       = fifo_reset & ((tap_index != 11'd0) | (|accept_wait));
   assign drop             = framing_drop | reset_drop;
-  assign round_ready_next = accept | (round_ready & ~take);
+  assign round_ready_next = (accept_wait[2] & ~fifo_reset) | (round_ready & ~take);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       tap_index   <= '0;
       discarding  <= 1'b0;
+      accept_wait <= '0;
       round_ready <= 1'b0;
       fill_wr_en  <= 1'b0;
       drop_event  <= 1'b0;
@@ -94,6 +98,10 @@ module rre_ingest (
           discarding <= final_tap & ~tap_last;
         end
       end
+      // The read side is cleared at once by rst_rx_n, which can race the last
+      // tap's edge here. Its reset reaches fifo_reset at most three edges
+      // later and cancels the wait.
+      accept_wait <= {accept_wait[1:0] & {2{~fifo_reset}}, accept};
       round_ready <= round_ready_next;
       fill_wr_en  <= keep;
       drop_event  <= drop;

@@ -4,7 +4,8 @@
 // arready) for one cycle, so every port path starts or ends in a flop.
 // Writes land in the staging registers, byte by byte behind clock gates, and
 // a write of 1 to CTRL.commit copies the staging set into the committed set
-// in the same cycle.
+// in the same cycle. The write side resets synchronously, so that a reset can
+// never meet a commit half way.
 module rre_regs (
   input  logic            clk,
   input  logic            rst_n,
@@ -112,8 +113,11 @@ module rre_regs (
   assign s_axil_wready  = write_accept;
   assign s_axil_bresp   = 2'b00;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The write channel and the staging registers reset from the synchronous
+  // copy, so that rst_cfg_n never changes the commit or its data near a clock
+  // edge and a commit is either whole or not made.
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
       write_accept  <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
@@ -172,13 +176,12 @@ module rre_regs (
     read_addr <= {|s_axil_araddr[1:0], s_axil_araddr[7:2]};
   end
 
-  // Staging byte enables, with the template clamp. The gates also open during
-  // reset, so a simulation whose reset is low from time zero, with no falling
-  // edge, still clears these flops on the first clock edge.
+  // Staging byte enables, with the template clamp. The gates open during
+  // reset, which clears these flops on a clock edge.
   always_comb begin
     for (int word = 0; word < STAGING_WORDS; word++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        byte_load[word][lane] = (write_accept & (write_addr == 7'(word)) & write_strb[lane]) | ~rst_n;
+        byte_load[word][lane] = (write_accept & (write_addr == 7'(word)) & write_strb[lane]) | ~rst_q_n;
       end
       byte_value[word] = write_data;
     end
@@ -218,8 +221,8 @@ module rre_regs (
           .gclk    (byte_clk)
         );
 
-        always_ff @(posedge byte_clk or negedge rst_n) begin
-          if (!rst_n) begin
+        always_ff @(posedge byte_clk) begin
+          if (!rst_q_n) begin
             value <= STAGING_RESET[word][8 * lane +: BITS];
           end else begin
             value <= byte_value[word][8 * lane +: BITS];
