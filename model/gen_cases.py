@@ -6,7 +6,7 @@ import math
 import random
 import sys
 import textwrap
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -713,6 +713,65 @@ def config_case():
                              "expect_b.hex": ("expect", records_b)})
 
 
+
+def take_setting():
+    # Every value differs from its reset value and from take_staged_setting's.
+    return Setting(pulse_for_part(12000, 75), detect_thr=20000, noise_thr=30000, edge_frac=0x50,
+                   guard=1, slot_base=0x00A00000, slot_pitch=0x2040, shift_reduction=1)
+
+
+def take_staged_setting():
+    return Setting(pulse_for_part(6000, 300), detect_thr=45000, noise_thr=12000, edge_frac=0xA0,
+                   guard=4, slot_base=0xFFF00000, slot_pitch=0x1FC0)
+
+
+def config_fields_unseen(cir, config, other, round_number):
+    """Fields of config that give the same records when taken from other instead."""
+    wanted = [record.pack() for record in model.process_round(cir, config, round_number).records]
+    unseen = []
+    for name in ("detect_thr", "noise_thr", "edge_frac", "guard", "recip", "amp_shift",
+                 "slot_base", "slot_pitch"):
+        mixed = replace(config, **{name: getattr(other, name)})
+        records = [record.pack() for record in model.process_round(cir, mixed, round_number).records]
+        if getattr(other, name) == getattr(config, name) or records == wanted:
+            unseen.append(name)
+    for tap in range(model.TEMPLATE_TAPS):
+        template = list(config.template)
+        template[tap] = other.template[tap]
+        mixed = replace(config, template=tuple(template))
+        records = [record.pack() for record in model.process_round(cir, mixed, round_number).records]
+        if other.template[tap] == config.template[tap] or records == wanted:
+            unseen.append(f"template[{tap}]")
+    return unseen
+
+
+def take_case():
+    rng = random.Random(950)
+    setting = take_setting()
+    config = setting.config()
+    staged = take_staged_setting()
+    # Slot 4 holds a strong responder off the lag grid, whose residual gives the next passes
+    # peaks two lags away, which GUARD decides. Slot 7 holds two responders close enough for
+    # the cancellation of the first to reach the second, and slot 10 one just above DETECT_THR.
+    layout = {slot: busy_slot(rng) if slot in (1, 13) else [] for slot in range(model.SLOTS)}
+    layout[4] = [Responder(50.5, 1.5, 0.0), Responder(53, 0.5, 80.0)]
+    layout[7] = [Responder(30, 1.0, 10.0), Responder(36, 0.6, 100.0)]
+    layout[10] = [Responder(60, 0.09, 45.0), Responder(20, 0.8, 200.0)]
+    cir = synthesize(layout, rng)
+    for name, other in (("the reset values", model.Config()), ("the staged set", staged.config())):
+        unseen = config_fields_unseen(cir, config, other, 1)
+        require(not unseen, f"records do not change with {', '.join(unseen)} from {name}")
+    words = round_words([(0, 0)] * model.TAPS) + round_words(cir)
+    summary = ("An empty round, then a round whose records change whenever a single field "
+               "of the configuration, or a single template tap, is taken from the reset "
+               "values or from cfg_staged.hex instead of cfg.hex. The bench commits cfg.hex, "
+               "stages cfg_staged.hex without a commit while the empty round runs, and "
+               "asserts rst_cfg_n around the take of the second round, which must still run "
+               "on cfg.hex. cfg_staged.hex has no CTRL write.")
+    return Case("take", summary, setting.writes(), words, [config],
+                extra_files={"cfg_staged.hex": ("cfg", staged.writes()[:-1])})
+
+
 WORKLOAD_SUMMARY = (
     "Three busy rounds back to back. Every slot holds three responders and about two "
     "in five a fourth, so every slot runs four passes and the third record carries "
@@ -760,6 +819,7 @@ def build_cases():
     cases.append(fast_case())
     cases.append(backpressure_case())
     cases.append(config_case())
+    cases.append(take_case())
     return cases
 
 

@@ -300,6 +300,21 @@ module tb_beas_rre;
     cfg_edges_after_reset = rst_cfg_n ? cfg_edges_after_reset + (cfg_edges_after_reset < 1000 ? 1 : 0) : 0;
   end
 
+  // clk_core edges, and the edge after which irq was first seen high since the bench last armed it
+  int core_edge = 0;
+  int irq_rise_edge = -1;
+  bit irq_watch = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_edge++;
+  end
+
+  always @(negedge clk_core) begin
+    if (irq_watch && irq_rise_edge < 0 && irq === 1'b1) begin
+      irq_rise_edge = core_edge;
+    end
+  end
+
   always @(posedge clk_fab) begin
     fab_edge++;
     fab_edges_after_reset = rst_fab_n ? fab_edges_after_reset + (fab_edges_after_reset < 1000 ? 1 : 0) : 0;
@@ -499,6 +514,8 @@ module tb_beas_rre;
   bit      hold_write_response = 1'b0;
   realtime write_accept_time = 0;
   realtime read_accept_time = 0;
+  int      request_edge = 0;
+  int      write_accept_edge = 0;
 
   always @(posedge clk_cfg) begin
     s_axil_bready <= !hold_write_response && (!axil_stalls || $urandom_range(0, 3) != 0);
@@ -526,6 +543,7 @@ module tb_beas_rre;
     if (!now) begin
       after_cfg_edge();
     end
+    request_edge = core_edge;
     s_axil_awaddr <= write_address;
     s_axil_awvalid <= write;
     s_axil_wdata <= write_data;
@@ -559,6 +577,7 @@ module tb_beas_rre;
         s_axil_awvalid <= 1'b0;
         address_open = 1'b0;
         write_accept_time = $realtime;
+        write_accept_edge = core_edge;
       end
       if (data_taken) begin
         s_axil_wvalid <= 1'b0;
@@ -665,6 +684,7 @@ module tb_beas_rre;
 
   // records
   int          record_index = 0;
+  int          records_checked = 0;
   int          ready_mode = READY_ALWAYS;
   int          backpressure_until = 0;
   int          fill_hold_cycles = 0;
@@ -768,6 +788,7 @@ module tb_beas_rre;
       fail($sformatf("record %0d mismatch: got %s; expected %s", record_index, record_text(record), record_text(expected)));
     end
     record_index++;
+    records_checked++;
     last_record_time = $realtime;
   endtask
 
@@ -1197,14 +1218,26 @@ module tb_beas_rre;
     end
   endtask
 
+  // A later call moves the deadline, so a run can give each of its steps its own limit.
+  realtime watchdog_deadline = 0;
+  real     watchdog_limit_ns = 0.0;
+
   task automatic start_watchdog(input real limit_ns);
-    fork
-      begin
-        #(limit_ns);
-        fail($sformatf("watchdog after %0.0f ns: %0d of %0d CIR words sent, %0d of %0d records",
-                       limit_ns, sent_words, stream_count, record_index, expect_count));
-      end
-    join_none
+    bit running;
+    running = watchdog_deadline != 0;
+    watchdog_deadline = $realtime + limit_ns;
+    watchdog_limit_ns = limit_ns;
+    if (!running) begin
+      fork
+        begin
+          while ($realtime < watchdog_deadline) begin
+            #(watchdog_deadline - $realtime);
+          end
+          fail($sformatf("watchdog after %0.0f ns: %0d of %0d CIR words sent, %0d of %0d records",
+                         watchdog_limit_ns, sent_words, stream_count, record_index, expect_count));
+        end
+      join_none
+    end
   endtask
 
   // case runs
@@ -1996,6 +2029,242 @@ module tb_beas_rre;
              deltas.size(), early, late);
   endtask
 
+  // resets around a take and an event
+  logic [39:0] staged_cfg_words [0:CFG_MAX-1];
+  int          staged_cfg_count = 0;
+
+  // a clk_core edge named from the one on which clk_cfg saw the done pulse
+  function automatic string edge_name(input int from_sighting);
+    if (from_sighting == 0) return "the sighting edge";
+    return $sformatf("the sighting edge %s %0d", from_sighting < 0 ? "-" : "+", from_sighting < 0 ? -from_sighting : from_sighting);
+  endfunction
+
+  task automatic wait_for_core_edge(input int edge_number, input string what);
+    if (core_edge >= edge_number) begin
+      fail($sformatf("%s: clk_core edge %0d had passed when the bench got there", what, edge_number));
+    end
+    wait (core_edge == edge_number);
+  endtask
+
+  // A fresh engine holds the first round of the stream while the committed enable is clear, and a
+  // commit of enable then takes it. The take's edge follows from the commit's edge alone.
+  task automatic take_on_commit(input int words, output int commit_edge);
+    pulse_core_reset();
+    record_index = 0;
+    reg_write(ADDR_CTRL, 32'h2, 4'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1, 4'hF);
+    reg_write(ADDR_EVENTS, 32'h3, 4'hF);
+    fork
+      send_words(0, words);
+    join_none
+    poll_register(ADDR_STATUS, 32'h3, 32'h2, 8000, "the round held before enable is committed");
+    irq_rise_edge = -1;
+    irq_watch = 1'b1;
+    irq_high_samples = 0;
+    reg_write(ADDR_CTRL, 32'h3, 4'hF);
+    commit_edge = write_accept_edge;
+  endtask
+
+  task automatic load_take_case();
+    load_case("take");
+    for (int index = 0; index < CFG_MAX; index++) staged_cfg_words[index] = '1;
+    $readmemh("tests/cases/take/cfg_staged.hex", staged_cfg_words);
+    staged_cfg_count = 0;
+    while (staged_cfg_count < CFG_MAX && staged_cfg_words[staged_cfg_count] !== '1) begin
+      if (staged_cfg_words[staged_cfg_count][39:32] == ADDR_CTRL) begin
+        fail("tests/cases/take/cfg_staged.hex writes CTRL");
+      end
+      staged_cfg_count++;
+    end
+    if (staged_cfg_count == 0 || stream_count != 2 * TAPS_PER_ROUND || finished_rounds != 2
+        || expect_count == 0 || expect_records[0][51:48] != 4'd1) begin
+      fail("tests/cases/take does not hold a staged set, an empty round and a round with records");
+    end
+  endtask
+
+  // rst_cfg_n in the take cycle. Round 0 of the take case is empty and round 1 waits behind it,
+  // so round 1 is taken on the edge after round 0 is released, which is where round 0's done
+  // pulse starts. clk_cfg sees that pulse on one edge, so the take is on that edge or the one
+  // before, and the trials assert the reset in each cycle from the one ending two edges before
+  // the sighting to the one ending one edge after it. The committed set is cfg.hex, and the
+  // staging registers hold cfg_staged.hex until the reset clears them. Round 1's records change
+  // if the take copies the staging set, the reset values or any mix of them with the committed
+  // set. The committed enable clears through a synchronized copy of the reset, two clk_cfg edges
+  // after the reset at the earliest, so every trial must still take round 1.
+  task automatic cfg_reset_take_trial(input bit calibrate, input int offset, inout int sighting_delay);
+    int          commit_edge;
+    int          reset_edge;
+    logic [31:0] value;
+    bit          read_done;
+    for (int index = 0; index < cfg_count - 1; index++) begin
+      reg_write(cfg_words[index][39:32], cfg_words[index][31:0], 4'hF);
+    end
+    take_on_commit(2 * TAPS_PER_ROUND, commit_edge);
+    for (int index = 0; index < staged_cfg_count; index++) begin
+      reg_write(staged_cfg_words[index][39:32], staged_cfg_words[index][31:0], 4'hF);
+    end
+    if (calibrate) begin
+      wait (irq_rise_edge >= 0);
+      sighting_delay = irq_rise_edge - 2 - commit_edge;
+    end else begin
+      reset_edge = commit_edge + sighting_delay + offset;
+      wait_for_core_edge(reset_edge, "rst_cfg_n near the take");
+    end
+    if (!sender_done || $realtime - last_word_time < 50.0 * core_period_ns) begin
+      fail("round 1 of the take case was not held when round 0 ended");
+    end
+
+    // A read presented during the reset must wait for the port to come out of it.
+    if (!calibrate) begin
+      #(DRIVE_DELAY_NS);
+      rst_cfg_n = 1'b0;
+      cfg_reset_time = $realtime;
+      reset_register_shadow();
+      read_done = 1'b0;
+      fork
+        begin
+          axil_access(1'b1, 1'b0, 8'h00, 32'h0, 4'h0, 1'b1, ADDR_DETECT_THR, value);
+          read_done = 1'b1;
+        end
+      join_none
+      repeat (RESET_CYCLES) @(posedge clk_cfg);
+      cfg_quarter();
+      rst_cfg_n = 1'b1;
+      cfg_release_time = $realtime;
+      wait (read_done);
+      if (value !== reset_value(ADDR_DETECT_THR)) begin
+        fail($sformatf("DETECT_THR reads 0x%08h after rst_cfg_n, not its reset value", value));
+      end
+    end
+
+    wait_for_records(30000);
+    poll_register(ADDR_ROUND_COUNT, 32'hFFFF, 32'h2, 30000, "both rounds of the take case");
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_BUSY] || value[STATUS_HELD] || record_index != expect_count) begin
+      fail($sformatf("STATUS reads 0x%08h with %0d of %0d records after the take case", value, record_index, expect_count));
+    end
+    if (calibrate) begin
+      $display("Take case without reset: round 0's done seen %0d clk_core cycles after the commit, %0d records",
+               sighting_delay, record_index);
+    end else begin
+      $display("rst_cfg_n in the cycle ending on %s: round 1 ran on the committed set, %0d records",
+               edge_name(offset + 1), record_index);
+    end
+  endtask
+
+  // After rst_cfg_n the committed enable is clear, so a round is held until enable is committed
+  // again, and then taken.
+  task automatic check_hold_until_commit();
+    logic [31:0] status;
+    fork
+      send_words(0, TAPS_PER_ROUND);
+    join_none
+    poll_register(ADDR_STATUS, 32'h3, 32'h2, 8000, "a round held after rst_cfg_n");
+    repeat (20) begin
+      wait_core_cycles(100);
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_BUSY]) begin
+        fail("the engine took a round after rst_cfg_n before enable was committed again");
+      end
+    end
+    reg_expect(ADDR_ROUND_COUNT, 32'h2, "rounds while enable was not committed");
+    write_case_config();
+    poll_register(ADDR_ROUND_COUNT, 32'hFFFF, 32'h3, 8000, "the held round after enable was committed again");
+  endtask
+
+  task automatic test_cfg_reset_in_take();
+    int sighting_delay;
+    start_watchdog(2_000_000.0);
+    load_take_case();
+    ready_mode = READY_ALWAYS;
+    sighting_delay = 0;
+    cfg_reset_take_trial(1'b1, 0, sighting_delay);
+    for (int offset = -3; offset <= 0; offset++) begin
+      cfg_reset_take_trial(1'b0, offset, sighting_delay);
+    end
+    check_hold_until_commit();
+  endtask
+
+  // rst_core_n over the done pulse of an empty round. clk_cfg sees the pulse on one edge, and the
+  // pulse's two cycles end on that edge and either the one before or the one after it, so the
+  // trials assert the reset in each cycle from the one ending two edges before the sighting to the
+  // one ending two edges after it. That covers the cycle before the pulse, its two cycles and the
+  // cycle after, whichever clk_cfg phase the pulse has. EVENTS.done is cleared on the edge after
+  // the sighting, where a second sighting of the same event would win over the clear. It must
+  // then read 0: the event was counted once or lost, never twice, and the reset raised none.
+  task automatic core_reset_event_trial(input bit calibrate, input int offset,
+                                        inout int sighting_delay, inout int write_latency);
+    int          commit_edge;
+    int          sighting_edge;
+    int          reset_edge;
+    int          clear_edge;
+    int          seen;
+    string       outcome;
+    logic [31:0] events;
+    logic [31:0] unused;
+    take_on_commit(TAPS_PER_ROUND, commit_edge);
+    if (calibrate) begin
+      write_latency = write_accept_edge - request_edge;
+      wait (irq_rise_edge >= 0);
+      sighting_delay = irq_rise_edge - 2 - commit_edge;
+      wait_core_cycles(40);
+      reg_expect(ADDR_EVENTS, 32'h1, "EVENTS after an empty round");
+      reg_expect(ADDR_ROUND_COUNT, 32'h1, "ROUND_COUNT after an empty round");
+      $display("Empty round: done seen %0d clk_core cycles after the commit", sighting_delay);
+      return;
+    end
+    sighting_edge = commit_edge + sighting_delay;
+    reset_edge = sighting_edge + offset;
+    clear_edge = 0;
+    fork
+      begin
+        wait_for_core_edge(reset_edge, "rst_core_n near the done pulse");
+        #(DRIVE_DELAY_NS);
+        rst_core_n = 1'b0;
+        core_reset_time = $realtime;
+        repeat (RESET_CYCLES) @(posedge clk_core);
+        cfg_quarter();
+        rst_core_n = 1'b1;
+        core_release_time = $realtime;
+      end
+      begin
+        wait_for_core_edge(sighting_edge + 1 - write_latency, "the clear of EVENTS");
+        axil_access(1'b0, 1'b1, ADDR_EVENTS, 32'h1, 4'hF, 1'b0, 8'h00, unused);
+        clear_edge = write_accept_edge;
+      end
+    join
+    if (clear_edge != sighting_edge + 2) begin
+      fail($sformatf("the clear of EVENTS.done took effect %0d clk_core edges after the sighting, not 2",
+                     clear_edge - sighting_edge));
+    end
+    repeat (40) @(posedge clk_cfg);
+    seen = irq_high_samples;
+    reg_read(ADDR_EVENTS, events);
+    if (events[1:0] != 2'b00 || seen > 1) begin
+      fail($sformatf("rst_core_n in the cycle ending on %s: EVENTS reads 0x%0h after the clear, irq was high for %0d clk_cfg cycles",
+                     edge_name(offset + 1), events, seen));
+    end
+    if (offset >= 0 && seen != 1) begin
+      fail($sformatf("rst_core_n after the sighting of a done event lost it (irq high for %0d clk_cfg cycles)", seen));
+    end
+    reg_expect(ADDR_ROUND_COUNT, 32'h0, "ROUND_COUNT after rst_core_n at the done pulse");
+    outcome = seen == 1 ? "counted once" : "lost";
+    $display("rst_core_n in the cycle ending on %s: done %s", edge_name(offset + 1), outcome);
+  endtask
+
+  task automatic test_core_reset_on_event();
+    int sighting_delay;
+    int write_latency;
+    start_watchdog(1_500_000.0);
+    load_zero_round();
+    sighting_delay = 0;
+    write_latency = 0;
+    core_reset_event_trial(1'b1, 0, sighting_delay, write_latency);
+    for (int offset = -3; offset <= 1; offset++) begin
+      core_reset_event_trial(1'b0, offset, sighting_delay, write_latency);
+    end
+  endtask
+
   // pass-through run
   task automatic wait_raw_beats(input int count);
     int limit;
@@ -2167,12 +2436,18 @@ module tb_beas_rre;
         if (reset_domain != DOMAIN_NONE) begin
           quiet_reset_check(reset_domain);
         end
+        if (test_name == "rst_cfg") begin
+          test_cfg_reset_in_take();
+        end
+        if (test_name == "rst_core") begin
+          test_core_reset_on_event();
+        end
       end
       default: fail($sformatf("no run is named %s", test_name));
     endcase
 
-    $display("Run %s: %0d records, %0d pass-through beats, %0d CIR stall samples, %0d record stall samples",
-             test_name, record_index, raw_beats_out, cir_stall_samples, result_stall_samples);
+    $display("Run %s: %0d records checked, %0d pass-through beats, %0d CIR stall samples, %0d record stall samples",
+             test_name, records_checked, raw_beats_out, cir_stall_samples, result_stall_samples);
     $display("BENCH PASS");
     $finish;
   end

@@ -17,7 +17,7 @@ import rre_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ["workload", "review", "framing", "rst_rx", "rst_core", "rst_cfg", "rst_fab",
-              "fast", "backpressure", "config"]
+              "fast", "backpressure", "config", "take"]
 
 
 def make_config(template, guard=2, amp_shift=16, recip=26214, slot_base=0, slot_pitch=0x2000):
