@@ -52,19 +52,22 @@ export CELL_LIB_TYPICAL CELL_LIB_FAST RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN LAY
 .PHONY: all ci ci-bench ci-model ci-early synth synth-units floorplan place cts grt route finish eco congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
 all: place
 .PHONY: gds gds-fails views clock-report clock-report-fails hold-buffers hold-buffers-fails utilization \
-	utilization-fails picture-route eco-check eco-fails layer-rc-fails checks-fail equiv-final signoff
+	utilization-fails picture-route picture-congestion eco-check eco-fails layer-rc-fails checks-fail equiv-final signoff
 
 $(FLOW_DIR) $(STAGE_DIR) $(VIEW_DIR):
 	mkdir -p $@
 
 # SRAM views. The Liberty's 0.04 ns limit on address and mask pins lies below what any sky130hd
-# driver reaches at the slow corner; the copy holds them to 0.5 ns, the library's own default that
-# its other input pins keep, so that repair drives every SRAM input within 0.5 ns. Each input pin
-# of the LEF gets a gate area, so that antenna repair sees the nets that end on the macro.
+# driver reaches at the slow corner, and its other inputs have none, so the timer held them to the
+# SDC's 1.5 ns rather than the library's default of 0.5 ns. The copy gives every input pin 0.5 ns, so that
+# repair drives each SRAM input within the macro's own default. Each input pin of the LEF gets a
+# gate area, so that antenna repair sees the nets that end on the macro.
 $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib | $(VIEW_DIR)
-	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@.tmp
+	awk '/max_transition *: *0\.04 *;/ { next } { print } /^ *direction *: *input *; *$$/ { print "        max_transition : 0.5 ;" }' \
+	    $< > $@.tmp
 	! grep -q 'max_transition *: *0\.04' $@.tmp
-	test $$(grep -c 'max_transition : 0.5 ;' $@.tmp) -eq 3
+	test $$(grep -c 'max_transition : 0.5 ;' $@.tmp) -eq $$(grep -c 'direction *: *input' $<)
+	test $$(grep -c 'direction *: *input' $<) -eq 9
 	grep -q 'default_max_transition *: *0\.5 *;' $@.tmp
 	mv $@.tmp $@
 
@@ -273,6 +276,13 @@ gds: $(STAGE_DIR)/6_final.gds
 congestion: $(STAGE_DIR)/3_place.odb flow/congestion.tcl
 	FLOW_IN=$< $(PNR) -log $(FLOW_DIR)/congestion.log flow/congestion.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/congestion.log; exit 1; }
 	grep -E 'GRT-0(096|097|098|101|103|109|111)|overflow' $(FLOW_DIR)/congestion.log | tail -12
+
+# congestion map of the tree stage's placement, from the open global router, for the run records
+picture-congestion: $(FLOW_DIR)/beas_rre_congestion.png
+$(FLOW_DIR)/beas_rre_congestion.png: $(STAGE_DIR)/4_cts.odb flow/picture_congestion.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(STAGE_DIR)/4_cts.def FLOW_PNG=$@ FLOW_PNG_WIDTH=720 \
+	openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture_congestion.tcl > $(FLOW_DIR)/picture_congestion.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/picture_congestion.log; exit 1; }
 
 # picture of the latest placed stage, for the documents
 PICTURE_DEF ?= $(STAGE_DIR)/3_place.def

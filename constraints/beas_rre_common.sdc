@@ -5,7 +5,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # The SRAM address and mask pins carry a 0.04 ns transition limit that no cell meets at the
-# slow corner. The flow reads a copy of the SRAM Liberty without it, and this limit holds there.
+# slow corner. The layout flow reads a copy of the SRAM Liberty that holds every SRAM input to
+# 0.5 ns instead; with the macro's own view, as sign-off reads it, this limit holds those pins.
 set_max_transition 1.5 [current_design]
 
 # on-chip variation: 5% on cells and nets

@@ -62,7 +62,8 @@ foreach net $trunk_nets {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts(root_cell) -buf_list $cts(cells) -max_skew $cts(max_skew) -apply_ndr $cts(ndr)
+clock_tree_synthesis -root_buf $cts(root_cell) -buf_list $cts(cells) -max_skew $cts(max_skew) -apply_ndr $cts(ndr) \
+    -sink_clustering_size $cts(cluster_size)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts

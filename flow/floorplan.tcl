@@ -123,6 +123,55 @@ foreach {stack x orientation} [list $set_a $west_x MY $set_b $east_x R0] {
     }
 }
 
+# No cells in a strip along each stack's inner face. The port-1 wires run out through the
+# channels between macros, and with the engine's cells up to the face global routing overflowed
+# at the channel mouths.
+set stack_low [expr {$first_top - $macro_height}]
+set stack_high [expr {$first_top + 3 * $stack_pitch}]
+set strips [list [expr {$west_x + $macro_width}] [expr {$west_x + $macro_width + $fp(face_strip)}] \
+    [expr {$east_x - $fp(face_strip)}] $east_x]
+foreach {left right} $strips {
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($stack_low * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($stack_high * $dbu)}]
+}
+
+# The rows are cut at the strips, so that no tap stands there.
+set site_dbu [$site getWidth]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($stack_high * $dbu) || [$box yMax] <= round($stack_low * $dbu)} continue
+    set pieces [list [$box xMin] [$box xMax]]
+    foreach {left right} $strips {
+        set left [expr {int(floor($left * $dbu / $site_dbu)) * $site_dbu}]
+        set right [expr {int(ceil($right * $dbu / $site_dbu)) * $site_dbu}]
+        set cut {}
+        foreach {start end} $pieces {
+            if {$end <= $left || $start >= $right} {
+                lappend cut $start $end
+                continue
+            }
+            if {$start < $left} {
+                lappend cut $start $left
+            }
+            if {$end > $right} {
+                lappend cut $right $end
+            }
+        }
+        set pieces $cut
+    }
+    if {$pieces eq [list [$box xMin] [$box xMax]]} continue
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach {start end} $pieces {
+        odb::dbRow_create $block ${name}_$index $site $start $y $orient HORIZONTAL \
+            [expr {($end - $start) / $site_dbu}] $site_dbu
+        incr index
+    }
+}
+
 # Cells of the logic in front of a group's registers: a cell joins when every load of its outputs
 # is already in the group. Flat synthesis names only the registers by their unit.
 proc add_fanin_logic {group region} {

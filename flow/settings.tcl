@@ -33,6 +33,7 @@ set fp(core_margin) 10.0
 set fp(corridor) 150.0
 set fp(outer_channel) 30.0
 set fp(macro_channel) 60.0
+set fp(face_strip) 20.0
 # SRAM top edges 0.8 um above a multiple of 6.9 um routed well on this kit
 set fp(sram_top_pitch) 6.9
 set fp(sram_top_offset) 0.8
@@ -87,6 +88,9 @@ set scan(first_stage_pattern) {*.first_stage*}
 set cts(root_cell) sky130_fd_sc_hd__clkbuf_16
 set cts(cells) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(max_skew) 0.3
+# Registers a leaf buffer drives. With the engine spread for routing, the builder's own choice gave
+# clk_core ten levels and 3.84 ns of insertion delay on the final layout; 30 gives eight levels.
+set cts(cluster_size) 30
 # levels of the tree that get a non-default rule
 set cts(ndr) none
 # clk_core and clk_cfg enter through trunk cells placed at these shares of the way from just
