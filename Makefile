@@ -181,11 +181,21 @@ gds-fails: $(STAGE_DIR)/6_final.odb
 	    --out $(FLOW_DIR)/no_sram.gds > $(FLOW_DIR)/gds_fails.log 2>&1
 	grep 'no layout for 1 cells: $(SRAM)' $(FLOW_DIR)/gds_fails.log
 
-# Hand-off views, one corner a session. Their constraints have no set_driving_cell, which would
-# count the port driver into every arc.
-HANDOFF_DIR := $(STAGE_DIR)/views
+# Hand-off views of the final layout, built into one folder for chip integration. Liberty is
+# written one corner a session, because with several corners loaded the fast model takes the slow
+# clock-to-output and hides hold at the top. Its constraints have no set_driving_cell, which would
+# count the port driver into every arc. The mode SDCs keep the project's drivers and loads, since
+# they describe the boundary that the port budgets assume.
+HANDOFF_DIR ?= $(STAGE_DIR)/handoff
+HANDOFF_WORK ?= $(FLOW_DIR)/handoff
+HANDOFF_DB ?= $(STAGE_DIR)/6_final.odb
+HANDOFF_DEF ?= $(basename $(HANDOFF_DB)).def
+HANDOFF_GDS ?= $(STAGE_DIR)/6_final.gds
 VIEW_CORNERS := slow typical fast
-VIEW_SDC := $(HANDOFF_DIR)/sdc/beas_rre_func.sdc
+VIEW_MODES := func shift
+VIEW_SDC := $(HANDOFF_WORK)/sdc/beas_rre_func.sdc
+VIEW_CHECK := python3 scripts/check_views.py
+VIEW_RUN = $(PNR) -log $(HANDOFF_WORK)/$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1).log; rm -f $(2); exit 1; }
 
 $(VIEW_SDC): $(SDC_FILES)
 	mkdir -p $(dir $@)
@@ -195,21 +205,82 @@ $(VIEW_SDC): $(SDC_FILES)
 
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
 
-$(VIEW_SPEFS) &: $(STAGE_DIR)/6_final.odb flow/extract.tcl
-	mkdir -p $(HANDOFF_DIR)
-	EXTRACT_DEF=$(STAGE_DIR)/6_final.def EXTRACT_STEM=$(HANDOFF_DIR)/$(TOP) \
+$(VIEW_SPEFS) &: $(HANDOFF_DB) flow/extract.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	EXTRACT_DEF=$(HANDOFF_DEF) EXTRACT_STEM=$(HANDOFF_DIR)/$(TOP) \
 	EXTRACT_CORNERS="slow $(RC_RULES_MAX) typical $(RC_RULES_NOM) fast $(RC_RULES_MIN)" \
-	$(EXTRACT) > $(FLOW_DIR)/views_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/views_extract.log; exit 1; }
+	$(EXTRACT) > $(HANDOFF_WORK)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract.log; rm -f $(VIEW_SPEFS); exit 1; }
+	$(VIEW_CHECK) spef $(VIEW_SPEFS) || { rm -f $(VIEW_SPEFS); exit 1; }
 
-$(HANDOFF_DIR)/%.done: $(STAGE_DIR)/6_final.odb $(HANDOFF_DIR)/$(TOP)_%.spef $(VIEW_SDC) flow/views.tcl $(LAYER_RC)
-	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) FLOW_IN=$< \
-	$(PNR) -log $(FLOW_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(FLOW_DIR)/views_$*.log; exit 1; }
-	touch $@
+# LEF abstract, routed netlist and the netlist with supply connections
+VIEW_ABSTRACT := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v
 
-views: $(VIEW_CORNERS:%=$(HANDOFF_DIR)/%.done)
-	mkdir -p $(HANDOFF_DIR)/sdc_flow
-	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc_flow/
-	ls $(HANDOFF_DIR)
+$(VIEW_ABSTRACT) &: $(HANDOFF_DB) flow/views.tcl $(VIEWS)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	VIEW_PART=abstract VIEW_OUT=$(HANDOFF_DIR) FLOW_IN=$(HANDOFF_DB) $(call VIEW_RUN,abstract,$(VIEW_ABSTRACT))
+	$(VIEW_CHECK) lef $(HANDOFF_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --settings flow/settings.tcl \
+	    || { rm -f $(VIEW_ABSTRACT); exit 1; }
+	grep -q '^module $(TOP)' $(HANDOFF_DIR)/$(TOP).v || { rm -f $(VIEW_ABSTRACT); exit 1; }
+	grep -q '\.VPWR(vccd1)' $(HANDOFF_DIR)/$(TOP)_power.v || { rm -f $(VIEW_ABSTRACT); exit 1; }
+
+# Liberty at each corner, named for the corner of its cell library
+view_library = $(subst sky130_fd_sc_hd__,,$(basename $(notdir $(1))))
+VIEW_LIBRARIES := $(foreach lib,$(CELL_LIB) $(CELL_LIB_TYPICAL) $(CELL_LIB_FAST),$(call view_library,$(lib)))
+VIEW_LIBERTY := $(VIEW_LIBRARIES:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+
+define view_liberty
+$(HANDOFF_DIR)/$(TOP)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_DIR)/$(TOP)_$(1).spef $(VIEW_SDC) flow/views.tcl $(VIEWS)
+	VIEW_PART=liberty VIEW_CORNER=$(1) VIEW_OUT=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
+	VIEW_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef FLOW_IN=$(HANDOFF_DB) $(call VIEW_RUN,liberty_$(1),$$@)
+	$(VIEW_CHECK) liberty $$@ --corner $(2) --def $(HANDOFF_DEF) || { rm -f $$@; exit 1; }
+endef
+
+$(eval $(call view_liberty,slow,$(call view_library,$(CELL_LIB))))
+$(eval $(call view_liberty,typical,$(call view_library,$(CELL_LIB_TYPICAL))))
+$(eval $(call view_liberty,fast,$(call view_library,$(CELL_LIB_FAST))))
+
+# each mode's constraints with the port budgets resolved on the final layout at all three corners
+VIEW_MODE_SDCS := $(VIEW_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DB) $(VIEW_SPEFS) $(HANDOFF_DIR)/$(TOP).v constraints/$(TOP)_%.sdc $(SDC_FILES) \
+	    flow/views.tcl $(VIEWS)
+	VIEW_PART=constraints VIEW_MODE=$* VIEW_OUT=$(HANDOFF_DIR) VIEW_SDC=constraints/$(TOP)_$*.sdc \
+	VIEW_SPEF_STEM=$(HANDOFF_DIR)/$(TOP) FLOW_IN=$(HANDOFF_DB) $(call VIEW_RUN,sdc_$*,$@)
+	$(VIEW_CHECK) sdc $@ --netlist $(HANDOFF_DIR)/$(TOP).v || { rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@.tmp
+	$(VIEW_CHECK) gds $@.tmp || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: handoff handoff-commit handoff-fails
+views: $(VIEW_ABSTRACT) $(VIEW_LIBERTY) $(VIEW_SPEFS) $(VIEW_MODE_SDCS)
+
+handoff: views $(HANDOFF_DIR)/$(TOP).gds
+	$(VIEW_CHECK) folder $(HANDOFF_DIR) $(notdir $(VIEW_ABSTRACT) $(VIEW_LIBERTY) $(VIEW_SPEFS) $(VIEW_MODE_SDCS)) $(TOP).gds
+	ls -l $(HANDOFF_DIR)
+
+# The LEF and Liberty views are committed. The GDS, netlists and SPEF are rebuilt, never committed.
+COMMITTED_VIEWS ?= views
+handoff-commit: $(HANDOFF_DIR)/$(TOP).lef $(VIEW_LIBERTY)
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
+
+# the view checks refuse a LEF without pins, a Liberty cut off before its cell and an SDC that sources a file
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+handoff-fails: views
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^  PIN / { pin = 1 } !pin { print } /^  END / && pin { pin = 0 }' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_BAD)/$(TOP).lef
+	! $(VIEW_CHECK) lef $(HANDOFF_BAD)/$(TOP).lef --def $(HANDOFF_DEF) --settings flow/settings.tcl > $(HANDOFF_BAD)/lef.txt
+	grep '^FAIL  $(TOP).lef: 0 pins' $(HANDOFF_BAD)/lef.txt
+	head -60 $(firstword $(VIEW_LIBERTY)) > $(HANDOFF_BAD)/$(notdir $(firstword $(VIEW_LIBERTY)))
+	! $(VIEW_CHECK) liberty $(HANDOFF_BAD)/$(notdir $(firstword $(VIEW_LIBERTY))) --corner $(firstword $(VIEW_LIBRARIES)) \
+	    --def $(HANDOFF_DEF) > $(HANDOFF_BAD)/liberty.txt
+	grep '^FAIL  .*: 0 timing groups' $(HANDOFF_BAD)/liberty.txt
+	{ cat $(HANDOFF_DIR)/$(TOP)_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_BAD)/$(TOP)_func.sdc
+	! $(VIEW_CHECK) sdc $(HANDOFF_BAD)/$(TOP)_func.sdc --netlist $(HANDOFF_DIR)/$(TOP).v > $(HANDOFF_BAD)/sdc.txt
+	grep '^FAIL  $(TOP)_func.sdc: sources and reads no file' $(HANDOFF_BAD)/sdc.txt
 
 # Clock skew and insertion delay after the tree, on estimated wires, and on the final layout with
 # the views' extracted wires
@@ -237,22 +308,67 @@ clock-report-fails: $(STAGE_DIR)/3_place.odb
 	! $(call CLOCK_REPORT,$<,$(CLOCK_DIR)/placed.txt)
 	grep '^FAIL' $(CLOCK_DIR)/placed.txt
 
-# hold buffers on the final layout, with the views' extracted wires
+# Hold buffers on the final layout, with the views' extracted wires, by mode and corner. Each mode
+# is timed in a session of its own, with its data left beside the report, and a last short run
+# joins the modes: $(call HOLD_BUFFERS,SPEF_STEM,WORK_STEM,REPORT,MODES).
 HOLD_REPORT := $(FLOW_DIR)/reports/hold_buffers.txt
-HOLD_BUFFERS = REPORT_DB=$(STAGE_DIR)/6_final.odb REPORT_SPEF_STEM=$(1) REPORT_OUT=$(2) \
-	$(PNR) -log $(basename $(2)).log scripts/hold_buffers.tcl > /dev/null 2>&1
+HOLD_DB ?= $(STAGE_DIR)/6_final.odb
+HOLD_SPEF_STEM ?= $(HANDOFF_DIR)/$(TOP)
+HOLD_MODES := func shift
+HOLD_BUFFERS = { mkdir -p $(dir $(2)); for mode in $(4); do \
+	  rm -f $(2)_$$mode.data; \
+	  REPORT_DB=$(HOLD_DB) REPORT_SPEF_STEM=$(1) REPORT_MODE=$$mode REPORT_SDC=constraints/$(TOP)_$$mode.sdc \
+	  REPORT_DATA_STEM=$(2) $(PNR) -log $(2)_$$mode.log scripts/hold_buffers.tcl > /dev/null 2>&1; \
+	done; \
+	REPORT_MODES="$(4)" REPORT_DATA_STEM=$(2) REPORT_OUT=$(3) \
+	$(PNR) -log $(2).log scripts/hold_buffers.tcl > /dev/null 2>&1; }
 
-$(HOLD_REPORT): views scripts/hold_buffers.tcl
-	$(call HOLD_BUFFERS,$(VIEW_SPEF_STEM),$@.tmp) || { cat $@.tmp; exit 1; }
+$(HOLD_REPORT): $(HOLD_DB) $(HOLD_SPEF_STEM)_slow.spef $(HOLD_SPEF_STEM)_typical.spef $(HOLD_SPEF_STEM)_fast.spef \
+	    $(SDC_FILES) scripts/hold_buffers.tcl
+	$(call HOLD_BUFFERS,$(HOLD_SPEF_STEM),$(basename $@),$@.tmp,$(HOLD_MODES)) || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 hold-buffers: $(HOLD_REPORT)
 	cat $<
 
-# without parasitics the report has no corner to judge, and fails
-hold-buffers-fails: $(STAGE_DIR)/6_final.odb
-	! $(call HOLD_BUFFERS,$(FLOW_DIR)/missing,$(FLOW_DIR)/reports/hold_missing.txt)
-	grep '^FAIL no parasitics' $(FLOW_DIR)/reports/hold_missing.txt
+# Without parasitics, or in a mode without constraints, the report has nothing to judge and fails.
+# The placed buffers then fail a limit of 0.01%.
+HOLD_MISSING := $(FLOW_DIR)/reports/hold_missing
+hold-buffers-fails: $(HOLD_DB)
+	! $(call HOLD_BUFFERS,$(FLOW_DIR)/missing,$(HOLD_MISSING),$(HOLD_MISSING).txt,func none)
+	grep '^FAIL no parasitics for func at slow' $(HOLD_MISSING).txt
+	grep '^FAIL no constraints for none' $(HOLD_MISSING).txt
+	! REPORT_MODES=func REPORT_DATA_STEM=$(HOLD_MISSING) REPORT_LIMIT_PCT=0.01 REPORT_OUT=$(HOLD_MISSING)_limit.txt \
+	    $(PNR) -log $(HOLD_MISSING)_limit.log scripts/hold_buffers.tcl > /dev/null 2>&1
+	grep '^FAIL placed: hold buffers take .* over 0.0' $(HOLD_MISSING)_limit.txt
+
+# Slew at the SRAM inputs on the final layout, the worst of each pin class at the slow and fast
+# corners, against the 0.5 ns that the run-time SRAM Liberty gives: $(call SRAM_PINS,SPEF_STEM,LIMIT,REPORT)
+.PHONY: sram-pins sram-pins-fails
+SRAM_PINS_REPORT := $(FLOW_DIR)/reports/sram_pins.txt
+SRAM_PINS_DB ?= $(STAGE_DIR)/6_final.odb
+SRAM_PINS_SPEF_STEM ?= $(HANDOFF_DIR)/$(TOP)
+SRAM_SLEW_LIMIT ?= 0.5
+SRAM_PINS = REPORT_DB=$(SRAM_PINS_DB) REPORT_SPEF_STEM=$(1) REPORT_LIMIT=$(2) REPORT_OUT=$(3) \
+	$(PNR) -log $(basename $(3:.tmp=)).log scripts/sram_pins.tcl > /dev/null 2>&1
+
+$(SRAM_PINS_REPORT): $(SRAM_PINS_DB) $(SRAM_PINS_SPEF_STEM)_slow.spef $(SRAM_PINS_SPEF_STEM)_fast.spef \
+	    $(SDC_FILES) scripts/sram_pins.tcl
+	mkdir -p $(dir $@)
+	$(call SRAM_PINS,$(SRAM_PINS_SPEF_STEM),$(SRAM_SLEW_LIMIT),$@.tmp) || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+sram-pins: $(SRAM_PINS_REPORT)
+	cat $<
+
+# a limit below every slew of the layout, and a layout without parasitics, must both fail
+SRAM_PINS_FAILS := $(FLOW_DIR)/reports/sram_pins
+sram-pins-fails: $(SRAM_PINS_DB) $(SRAM_PINS_SPEF_STEM)_slow.spef $(SRAM_PINS_SPEF_STEM)_fast.spef
+	mkdir -p $(dir $(SRAM_PINS_FAILS))
+	! $(call SRAM_PINS,$(SRAM_PINS_SPEF_STEM),0.001,$(SRAM_PINS_FAILS)_tight.txt)
+	grep '^FAIL clk0 at slow: 8 pins over 0.001 ns' $(SRAM_PINS_FAILS)_tight.txt
+	! $(call SRAM_PINS,$(FLOW_DIR)/missing,$(SRAM_SLEW_LIMIT),$(SRAM_PINS_FAILS)_missing.txt)
+	grep '^FAIL no parasitics for slow' $(SRAM_PINS_FAILS)_missing.txt
 
 # utilization of each stage against the floorplan's start
 UTILIZATION = python3 scripts/utilization.py --settings flow/settings.tcl
@@ -326,14 +442,20 @@ layer-rc-fails:
 	! python3 flow/layer_rc.py --corner slow=$(TECH_LEF)
 
 # every check of the layout shown failing on its bad input
-checks-fail: gds-fails clock-report-fails hold-buffers-fails utilization-fails eco-fails layer-rc-fails
+checks-fail: gds-fails clock-report-fails hold-buffers-fails sram-pins-fails utilization-fails eco-fails layer-rc-fails \
+	handoff-fails reset-crossings-fails
 
 # Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports,
 # the final netlist's equivalence and the simulations of scan shift and four-state start-up, then
 # the sign-off run itself
-signoff: $(STAGE_DIR)/6_final.gds views
-	$(MAKE) --no-print-directory clock-report hold-buffers utilization equiv-final scan-shift xcheck
-	signoff run signoff/beas_rre.toml $(SIGNOFF_ARGS)
+OWN_CHECKS := clock-report hold-buffers sram-pins utilization equiv-final scan-shift xcheck reset-crossings-final
+
+# The sign-off run stands on a line of its own, without $(MAKE), so that make -n only prints it.
+signoff: $(STAGE_DIR)/6_final.gds handoff
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS); echo $$? > $(FLOW_DIR)/own_checks.status
+	signoff run signoff/beas_rre.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/signoff.status
+	@echo "own checks exit $$(cat $(FLOW_DIR)/own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/signoff.status)"
+	@test "$$(cat $(FLOW_DIR)/own_checks.status)$$(cat $(FLOW_DIR)/signoff.status)" = 00
 
 # floorplan targets on the placed design, and a turned macro and a grown die that the check must refuse
 check-floorplan: $(STAGE_DIR)/3_place.odb
