@@ -181,9 +181,14 @@ exist yet, the README lists the row as open.
        synchronously from a reset copy synchronized on both edges, and the
        committed data have no reset. Each CIR FIFO side is reset at once by
        either raw reset.
-     - Not visible in RTL simulation. Covered by construction and by the
-       crossings check of a full sign-off run; the reset-domain behaviour is
-       listed as open until that run.
+     - ``make reset-crossings`` (synthesized netlist, in CI) and
+       ``make reset-crossings-final`` (routed netlist, in ``make signoff``):
+       every register-to-register path whose launching register is cleared
+       by a reset that does not clear the capturing one must be in the
+       table of accepted crossings with its scheme. Bench runs ``rst_cfg``
+       (``rst_cfg_n`` in the ``clk_core`` cycle of a take: the round runs on
+       the whole committed set) and ``rst_core`` (``rst_core_n`` over an
+       event pulse in flight: the event is counted once or not at all).
    * - S5
      - A tag at lag 0 reads the cleared history before lag 0 as zero, stops
        the edge walk there and gets a time 0.72 taps late, without a flag.
@@ -191,3 +196,33 @@ exist yet, the README lists the row as open.
      - Lags before 0 do not exist; a walk that reaches lag 0 above the edge
        threshold takes lag 0 as the edge and flags the record.
      - Bench run ``review``: a tag at lag 0 with ``edge_clipped`` set.
+   * - S6
+     - ``rst_cfg_n`` cleared the write handshake and the staging registers
+       asynchronously. Asserted on the edge of a commit, it can leave the
+       committed set mixed while the committed ``enable`` is set, and a take
+       in the two or three ``clk_cfg`` cycles before the reset copy clears
+       ``enable`` copies that set. Found by the reset-domain crossing check.
+     - serious
+     - The write channel and the staging registers reset synchronously from
+       the reset copy, so a commit is whole or not made.
+     - ``make reset-crossings``: no crossing of ``rst_cfg_n`` into the
+       committed set. Bench run ``rst_cfg``: ``rst_cfg_n`` in each cycle
+       around a commit; an answered commit is made whole and the round runs
+       on it. A zero-delay simulation cannot mix a commit, so the step was
+       seen to fail on copies of the RTL with a mixed or lost commit.
+   * - S7
+     - ``rst_rx_n`` clears the CIR FIFO's read side at once. Asserted on the
+       edge that takes a round's last tap, it can leave the ingest with the
+       round accepted and tap 2,047 not written, and the round is offered
+       before the read side's reset reaches the ingest. Found by the
+       reset-domain crossing check.
+     - serious
+     - An accepted round waits three cycles before it is offered, and the
+       synchronized read-side reset, which arrives within them, drops it.
+       The drop may go uncounted in that one case.
+     - ``make reset-crossings``: the crossing is accepted under "result
+       cancelled by the synchronized reset". Bench run ``rst_rx``:
+       ``rst_rx_n`` in each cycle around the last tap either drops the round
+       and counts it once or lets it be taken whole, changing once along the
+       sweep, and a reset after the last tap was taken drops it. The
+       uncounted drop on the very edge is not simulated.

@@ -281,6 +281,20 @@ foreach mode $modes {
 lappend lines [format "of %.0f um2 of standard cells, without fill, decap and tap cells" $cell_area]
 lappend lines "A buffer needed in both modes counts under each, and once in the total."
 
+# placed buffers by the kind of their worst path at the last corner, in each mode
+set last [lindex $report_corners end]
+foreach mode $modes {
+    if {![dict exists $found $mode timed $last]} continue
+    set by_kind {}
+    dict for {name record} [dict get $found $mode timed $last] {
+        dict lappend by_kind [lindex $record 0] $name
+    }
+    set parts [lmap kind [lsort [dict keys $by_kind]] {
+        format "%s %d (%.0f um2)" $kind [llength [dict get $by_kind $kind]] [area_sum [dict get $by_kind $kind]]
+    }]
+    lappend lines "placed in $mode by worst path at $last: [join $parts {, }]"
+}
+
 # needed buffers by the kind of their worst path
 lappend lines ""
 lappend lines [format "%-21s%s" "kind of path" [join [lmap column $columns {format " %14s" $column}] ""]]

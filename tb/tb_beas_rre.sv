@@ -285,6 +285,7 @@ module tb_beas_rre;
   int      rx_edges_after_rx_reset = 0;
   int      rx_edges_after_core_reset = 0;
   int      cfg_edges_after_reset = 0;
+  int      cfg_edges_in_reset = 0;
   int      fab_edges_after_reset = 0;
   int      fab_edge = 0;
 
@@ -298,15 +299,40 @@ module tb_beas_rre;
 
   always @(posedge clk_cfg) begin
     cfg_edges_after_reset = rst_cfg_n ? cfg_edges_after_reset + (cfg_edges_after_reset < 1000 ? 1 : 0) : 0;
+    cfg_edges_in_reset = rst_cfg_n ? 0 : cfg_edges_in_reset + (cfg_edges_in_reset < 1000 ? 1 : 0);
   end
 
   // clk_core edges, and the edge after which irq was first seen high since the bench last armed it
-  int core_edge = 0;
-  int irq_rise_edge = -1;
-  bit irq_watch = 1'b0;
+  int      core_edge = 0;
+  realtime core_edge_time = 0;
+  int      irq_rise_edge = -1;
+  bit      irq_watch = 1'b0;
+
+  // The clk_rx edge that wrote a round's last tap into the CIR FIFO, and the first clk_core edge
+  // after it. An edge of both clocks at the same time counts as before the write.
+  bit      last_tap_watch = 1'b0;
+  bit      last_tap_presented = 1'b0;
+  realtime last_tap_time = 0;
+  int      last_tap_edge = -1;
+
+  always @(negedge clk_rx) begin
+    last_tap_presented = last_tap_watch && rst_rx_n && rst_core_n
+                         && s_cir_tvalid === 1'b1 && s_cir_tready === 1'b1 && s_cir_tlast === 1'b1;
+  end
+
+  always @(posedge clk_rx) begin
+    if (last_tap_presented) begin
+      last_tap_time = $realtime;
+      last_tap_presented = 1'b0;
+    end
+  end
 
   always @(posedge clk_core) begin
     core_edge++;
+    core_edge_time = $realtime;
+    if (last_tap_watch && last_tap_edge < 0 && last_tap_time > 0 && $realtime > last_tap_time) begin
+      last_tap_edge = core_edge;
+    end
   end
 
   always @(negedge clk_core) begin
@@ -640,14 +666,21 @@ module tb_beas_rre;
 
   task automatic check_register_port();
     bit in_reset;
+    bit write_side_reset;
     in_reset = !rst_cfg_n && $realtime > cfg_reset_time;
+    // The write channel clears on the second or third clk_cfg edge after rst_cfg_n falls, so a
+    // write that the port had already registered may show its handshake and response until then.
+    write_side_reset = in_reset && cfg_edges_in_reset >= 3;
     if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq})) begin
       fail("a handshake output of the register port or irq is unknown");
     end
-    if ((in_reset || cfg_edges_after_reset < 3) && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
-      fail("the register port is ready during rst_cfg_n or before the third clk_cfg edge after its release");
+    if ((in_reset || cfg_edges_after_reset < 3) && s_axil_arready) begin
+      fail("the read channel is ready during rst_cfg_n or before the third clk_cfg edge after its release");
     end
-    if (in_reset && (s_axil_bvalid || s_axil_rvalid || irq)) begin
+    if ((write_side_reset || (rst_cfg_n && cfg_edges_after_reset < 3)) && (s_axil_awready || s_axil_wready)) begin
+      fail("the write channel is ready from the third clk_cfg edge of rst_cfg_n or before the third edge after its release");
+    end
+    if ((in_reset && (s_axil_rvalid || irq)) || (write_side_reset && s_axil_bvalid)) begin
       fail("a register response or irq is high during rst_cfg_n");
     end
     if (irq === 1'b1) begin
@@ -2039,8 +2072,9 @@ module tb_beas_rre;
     return $sformatf("the sighting edge %s %0d", from_sighting < 0 ? "-" : "+", from_sighting < 0 ? -from_sighting : from_sighting);
   endfunction
 
+  // The edge itself counts while the bench is still in its time step.
   task automatic wait_for_core_edge(input int edge_number, input string what);
-    if (core_edge >= edge_number) begin
+    if (core_edge > edge_number || (core_edge == edge_number && $realtime > core_edge_time)) begin
       fail($sformatf("%s: clk_core edge %0d had passed when the bench got there", what, edge_number));
     end
     wait (core_edge == edge_number);
@@ -2265,6 +2299,288 @@ module tb_beas_rre;
     end
   endtask
 
+  // rst_cfg_n around a commit
+  // rst_cfg_n asserted a little after the given clk_core edge, noting whether awready was high
+  task automatic cfg_reset_after_edge(input int edge_number, input string what, output bit awready_seen);
+    wait_for_core_edge(edge_number, what);
+    #(DRIVE_DELAY_NS);
+    awready_seen = s_axil_awready === 1'b1;
+    rst_cfg_n = 1'b0;
+    cfg_reset_time = $realtime;
+    reset_register_shadow();
+  endtask
+
+  // Round 1 of the take case is held with the engine idle and cfg.hex staged. cfg_staged.hex is
+  // committed with enable clear, and the empty round 0 has run on it.
+  task automatic hold_round_for_commit(output int write_latency);
+    pulse_core_reset();
+    record_index = 0;
+    for (int index = 0; index < staged_cfg_count; index++) begin
+      reg_write(staged_cfg_words[index][39:32], staged_cfg_words[index][31:0], 4'hF);
+    end
+    reg_write(ADDR_CTRL, 32'h2, 4'hF);
+    reg_write(ADDR_EVENTS, 32'h3, 4'hF);
+    fork
+      send_words(0, 2 * TAPS_PER_ROUND);
+    join_none
+    poll_register(ADDR_STATUS, 32'h3, 32'h2, 8000, "the empty round held before enable is committed");
+    reg_write(ADDR_CTRL, 32'h3, 4'hF);
+    reg_write(ADDR_CTRL, 32'h2, 4'hF);
+    for (int index = 0; index < cfg_count - 1; index++) begin
+      reg_write(cfg_words[index][39:32], cfg_words[index][31:0], 4'hF);
+    end
+    write_latency = write_accept_edge - request_edge;
+    poll_register(ADDR_ROUND_COUNT, 32'hFFFF, 32'h1, 8000, "the empty round before the commit");
+    wait_for_sender();
+    poll_register(ADDR_STATUS, 32'h3, 32'h2, 8000, "round 1 held with the engine idle");
+  endtask
+
+  // A round held after rst_cfg_n must stay held until enable is committed again.
+  task automatic expect_round_held(input string what);
+    logic [31:0] status;
+    poll_register(ADDR_STATUS, 32'h3, 32'h2, 12000, what);
+    repeat (10) begin
+      wait_core_cycles(100);
+      reg_read(ADDR_STATUS, status);
+      if (status[1:0] != 2'b10) begin
+        fail($sformatf("%s: STATUS reads 0x%08h before enable was committed again", what, status));
+      end
+    end
+  endtask
+
+  // One trial: the commit of cfg.hex with enable, and rst_cfg_n a little after clk_core edge
+  // commit + offset. The master resets with the port, so it withdraws a write not yet answered.
+  // The port clears its write channel on the second or third clk_cfg edge after the reset falls,
+  // so a write that it had answered (awready high) when the reset fell must still commit whole,
+  // and the held round is then taken on cfg.hex before the committed enable clears. A write
+  // withdrawn before the answer commits nothing, and the round stays held.
+  task automatic cfg_reset_commit_trial(input int offset, output bit taken);
+    int          write_latency;
+    int          commit_edge;
+    bit          answered;
+    bit          handshake;
+    bit          reset_done;
+    logic [31:0] status;
+    string       when;
+    string       outcome;
+    hold_round_for_commit(write_latency);
+    last_record_time = $realtime;
+    when = $sformatf("rst_cfg_n after clk_core edge %s%0d of the commit", offset < 0 ? "-" : "+",
+                     offset < 0 ? -offset : offset);
+
+    after_cfg_edge();
+    commit_edge = core_edge + write_latency;
+    s_axil_awaddr <= ADDR_CTRL;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= 32'h3;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1'b1;
+    handshake = 1'b0;
+    reset_done = 1'b0;
+    fork
+      begin
+        cfg_reset_after_edge(commit_edge + offset, when, answered);
+        answered = answered || handshake;
+        if (!handshake) begin
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid <= 1'b0;
+        end
+        reset_done = 1'b1;
+        repeat (RESET_CYCLES) @(posedge clk_cfg);
+        cfg_quarter();
+        rst_cfg_n = 1'b1;
+        cfg_release_time = $realtime;
+      end
+      begin
+        while (!handshake && !reset_done) begin
+          cfg_sample();
+          handshake = !reset_done && s_axil_awready === 1'b1;
+          after_cfg_edge();
+        end
+        if (handshake) begin
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid <= 1'b0;
+          if (core_edge != commit_edge) begin
+            fail($sformatf("the CTRL write was answered on clk_core edge %0d, not %0d as the staging writes",
+                           core_edge, commit_edge));
+          end
+        end
+      end
+    join
+
+    repeat (8) @(posedge clk_cfg);
+    reg_read(ADDR_STATUS, status);
+    taken = status[STATUS_BUSY];
+    if (answered && !taken) begin
+      fail($sformatf("%s: the port had answered the commit, but no round was taken (STATUS 0x%08h)", when, status));
+    end
+    if (!answered && (taken || !status[STATUS_HELD])) begin
+      fail($sformatf("%s: the commit was withdrawn unanswered, but STATUS reads 0x%08h", when, status));
+    end
+
+    // A round that was not taken waits for the next commit of enable, and a round sent after the
+    // take waits as well.
+    if (!taken) begin
+      expect_round_held({when, ", round 1"});
+      write_case_config();
+    end else begin
+      fork
+        send_words(0, TAPS_PER_ROUND);
+      join_none
+    end
+    poll_register(ADDR_ROUND_COUNT, 32'hFFFF, 32'h2, 30000, {when, ", round 1"});
+    wait_core_cycles(200);
+    if (record_index != expect_count) begin
+      fail($sformatf("%s: round 1 gave %0d records, not the %0d of cfg.hex", when, record_index, expect_count));
+    end
+    if (taken) begin
+      wait_for_sender();
+      expect_round_held({when, ", a round sent after the take"});
+      reg_expect(ADDR_ROUND_COUNT, 32'h2, {when, ", rounds while enable was not committed"});
+    end
+    outcome = taken ? "committed, round 1 taken on the new set, the next round held"
+                    : "withdrawn, round 1 held until enable was committed again";
+    $display("%s: %s", when, outcome);
+  endtask
+
+  // The sweep starts in the cycle before the port answers the write and ends a clk_cfg cycle
+  // after the commit edge.
+  task automatic test_cfg_reset_at_commit();
+    bit taken;
+    int taken_count;
+    start_watchdog(4_000_000.0);
+    load_take_case();
+    ready_mode = READY_ALWAYS;
+    taken_count = 0;
+    for (int offset = -3; offset <= 2; offset++) begin
+      cfg_reset_commit_trial(offset, taken);
+      taken_count += taken;
+    end
+    if (taken_count == 0 || taken_count == 6) begin
+      fail($sformatf("rst_cfg_n around the commit: %0d of 6 trials took the round", taken_count));
+    end
+  endtask
+
+  // rst_rx_n around the last tap
+  // The ingest takes a tap three clk_core edges after the first edge that follows its write into
+  // the CIR FIFO: two for the write pointer's synchronizer and one for the FIFO's output register.
+  localparam int INGEST_TAP_EDGES = 3;
+
+  int round_zero_records = 0;
+
+  // One trial: round 0 of the rst_rx case on a fresh engine with enable committed, and rst_rx_n a
+  // little after clk_core edge offset, counted from the one on which the ingest takes the last
+  // tap. The round must be dropped and counted once, or taken with all its records.
+  task automatic rx_reset_last_tap_trial(input int offset, output bit dropped);
+    int          accept_edge;
+    logic [31:0] drops;
+    logic [31:0] rounds;
+    logic [31:0] events;
+    logic [31:0] status;
+    string       when;
+    string       outcome;
+    pulse_core_reset();
+    record_index = 0;
+    expect_count = round_zero_records;
+    last_record_time = $realtime;
+    reg_write(ADDR_EVENTS, 32'h3, 4'hF);
+    when = $sformatf("rst_rx_n after clk_core edge %s%0d of the last tap's take", offset < 0 ? "-" : "+",
+                     offset < 0 ? -offset : offset);
+
+    last_tap_time = 0;
+    last_tap_edge = -1;
+    last_tap_watch = 1'b1;
+    fork
+      send_words(0, TAPS_PER_ROUND);
+    join_none
+    wait (last_tap_edge >= 0);
+    last_tap_watch = 1'b0;
+    accept_edge = last_tap_edge + INGEST_TAP_EDGES;
+    wait_for_core_edge(accept_edge + offset, when);
+    #(DRIVE_DELAY_NS);
+    if (!sender_done) begin
+      fail($sformatf("%s: the last tap was still being sent", when));
+    end
+    rst_rx_n = 1'b0;
+    rx_reset_time = $realtime;
+    repeat (RESET_CYCLES) @(posedge clk_rx);
+    @(negedge clk_rx);
+    rst_rx_n = 1'b1;
+
+    repeat (20) @(posedge clk_cfg);
+    reg_read(ADDR_DROP_COUNT, drops);
+    reg_read(ADDR_ROUND_COUNT, rounds);
+    reg_read(ADDR_EVENTS, events);
+    reg_read(ADDR_STATUS, status);
+    dropped = drops == 1;
+    if (drops > 1) begin
+      fail($sformatf("%s: DROP_COUNT reads %0d for one round", when, drops));
+    end
+    if (dropped) begin
+      if (events[1:0] != 2'b10 || rounds != 0 || status[1:0] != 2'b00) begin
+        fail($sformatf("%s: the round was counted as dropped, but EVENTS reads 0x%0h, ROUND_COUNT %0d and STATUS 0x%0h",
+                       when, events, rounds, status));
+      end
+      wait_core_cycles(1500);
+      reg_read(ADDR_STATUS, status);
+      if (status[1:0] != 2'b00 || record_index != 0) begin
+        fail($sformatf("%s: the engine took a dropped round (STATUS 0x%0h, %0d records)", when, status, record_index));
+      end
+      reg_expect(ADDR_ROUND_COUNT, 32'h0, {when, ", rounds after a drop"});
+    end else begin
+      if (events[EVENT_DROPPED] || !status[STATUS_BUSY]) begin
+        fail($sformatf("%s: the round was neither counted as dropped nor taken (EVENTS 0x%0h, STATUS 0x%0h)",
+                       when, events, status));
+      end
+      poll_register(ADDR_ROUND_COUNT, 32'hFFFF, 32'h1, 30000, {when, ", the round"});
+      wait_core_cycles(200);
+      if (record_index != expect_count) begin
+        fail($sformatf("%s: the round gave %0d records, not %0d", when, record_index, expect_count));
+      end
+      reg_expect(ADDR_DROP_COUNT, 32'h0, {when, ", drops after the take"});
+    end
+    outcome = dropped ? "dropped and counted once" : "taken, records match the model";
+    $display("%s: %s", when, outcome);
+  endtask
+
+  // The sweep runs from three edges before the take of the last tap to four after it, past the
+  // three-cycle wait. The outcome may change once, from dropped to taken, and a reset that came
+  // after the take must still have dropped the round at least once.
+  task automatic test_rx_reset_at_last_tap();
+    bit dropped;
+    int first_taken;
+    int late_drops;
+    start_watchdog(3_000_000.0);
+    reset_domain = DOMAIN_NONE;
+    ready_mode = READY_ALWAYS;
+    round_zero_records = 0;
+    while (round_zero_records < expect_count && expect_records[round_zero_records][51:48] == 4'd0) begin
+      round_zero_records++;
+    end
+    if (round_zero_records == 0 || stream_words[TAPS_PER_ROUND - 1][32] !== 1'b1) begin
+      fail("tests/cases/rst_rx does not start with a whole round that gives records");
+    end
+    first_taken = 1000;
+    late_drops = 0;
+    for (int offset = -3; offset <= 4; offset++) begin
+      rx_reset_last_tap_trial(offset, dropped);
+      if (dropped && first_taken < offset) begin
+        fail($sformatf("rst_rx_n %0d edges after the last tap's take dropped the round, but at %0d edges it was taken",
+                       offset, first_taken));
+      end
+      if (!dropped && first_taken > offset) first_taken = offset;
+      if (dropped && offset >= 0) late_drops++;
+    end
+    if (first_taken == 1000 || first_taken == -3) begin
+      fail("the outcome of rst_rx_n around the last tap did not change along the sweep");
+    end
+    if (late_drops == 0) begin
+      fail("no rst_rx_n after the ingest took a round's last tap dropped the round");
+    end
+    $display("rst_rx_n around the last tap: dropped up to edge %0d after the take, taken from edge %0d",
+             first_taken - 1, first_taken);
+  endtask
+
   // pass-through run
   task automatic wait_raw_beats(input int count);
     int limit;
@@ -2436,8 +2752,12 @@ module tb_beas_rre;
         if (reset_domain != DOMAIN_NONE) begin
           quiet_reset_check(reset_domain);
         end
+        if (test_name == "rst_rx") begin
+          test_rx_reset_at_last_tap();
+        end
         if (test_name == "rst_cfg") begin
           test_cfg_reset_in_take();
+          test_cfg_reset_at_commit();
         end
         if (test_name == "rst_core") begin
           test_core_reset_on_event();
