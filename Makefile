@@ -370,6 +370,27 @@ sram-pins-fails: $(SRAM_PINS_DB) $(SRAM_PINS_SPEF_STEM)_slow.spef $(SRAM_PINS_SP
 	! $(call SRAM_PINS,$(FLOW_DIR)/missing,$(SRAM_SLEW_LIMIT),$(SRAM_PINS_FAILS)_missing.txt)
 	grep '^FAIL no parasitics for slow' $(SRAM_PINS_FAILS)_missing.txt
 
+# Window for clk_cfg's edge at the pins against clk_core's, one corner a session, and a copy with
+# clk_cfg shifted 0.5 ns late, which leaves none
+CLOCK_PAIR = REPORT_DB=$(STAGE_DIR)/6_final.odb REPORT_SPEF_STEM=$(VIEW_SPEF_STEM) REPORT_CORNER=$(1) REPORT_OUT=$(2) \
+	$(PNR) -log $(basename $(2)).log scripts/clock_pair.tcl > /dev/null 2>&1
+CLOCK_PAIR_REPORT := $(CLOCK_DIR)/pair.txt
+
+$(CLOCK_PAIR_REPORT): views scripts/clock_pair.tcl
+	mkdir -p $(CLOCK_DIR)
+	status=0; for corner in slow typical fast; do \
+	  $(call CLOCK_PAIR,$$corner,$(CLOCK_DIR)/pair_$$corner.txt) || status=1; \
+	done; cat $(CLOCK_DIR)/pair_slow.txt $(CLOCK_DIR)/pair_typical.txt $(CLOCK_DIR)/pair_fast.txt > $@.tmp; \
+	cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+.PHONY: clock-pair clock-pair-fails
+clock-pair: $(CLOCK_PAIR_REPORT)
+
+clock-pair-fails: views
+	mkdir -p $(CLOCK_DIR)
+	! REPORT_CFG_SHIFT=0.5 $(call CLOCK_PAIR,fast,$(CLOCK_DIR)/pair_shifted.txt)
+	grep '^FAIL fast: no window left' $(CLOCK_DIR)/pair_shifted.txt
+
 # utilization of each stage against the floorplan's start
 UTILIZATION = python3 scripts/utilization.py --settings flow/settings.tcl
 
@@ -442,13 +463,13 @@ layer-rc-fails:
 	! python3 flow/layer_rc.py --corner slow=$(TECH_LEF)
 
 # every check of the layout shown failing on its bad input
-checks-fail: gds-fails clock-report-fails hold-buffers-fails sram-pins-fails utilization-fails eco-fails layer-rc-fails \
+checks-fail: gds-fails clock-report-fails clock-pair-fails hold-buffers-fails sram-pins-fails utilization-fails eco-fails layer-rc-fails \
 	handoff-fails reset-crossings-fails
 
 # Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports,
 # the final netlist's equivalence and the simulations of scan shift and four-state start-up, then
 # the sign-off run itself
-OWN_CHECKS := clock-report hold-buffers sram-pins utilization equiv-final scan-shift xcheck reset-crossings-final
+OWN_CHECKS := clock-report clock-pair hold-buffers sram-pins utilization equiv-final scan-shift xcheck reset-crossings-final
 
 # The sign-off run stands on a line of its own, without $(MAKE), so that make -n only prints it.
 signoff: $(STAGE_DIR)/6_final.gds handoff
