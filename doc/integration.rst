@@ -1,11 +1,80 @@
 beas-rre integration notes
 ==========================
 
-beas-rre is delivered as a hard block for the anchor SoC. The chip team gets
-the GDS, a LEF abstract, Liberty views at the slow, typical and fast corners,
-the routed netlist, SPEF and the SDC for both modes, all rebuilt by ``make``
-from this repository. This page says what the SoC must provide around the
-block. Ports and registers are in *beas-rre interface*.
+beas-rre is delivered as a hard macro for the anchor SoC. The chip team gets
+the GDS, a LEF abstract, Liberty models at three corners, the routed
+netlists, SPEF and an SDC for each mode, all rebuilt by ``make handoff`` from
+this repository. This page says what the SoC must provide around the block
+and what the views contain. Ports and registers are in *beas-rre
+interface*, and the behaviour in *beas-rre specification*.
+
+Views
+-----
+
+``make handoff`` builds every view of the final layout into
+``build/beas_rre/handoff/``, and ``make handoff-commit`` copies the LEF and
+the three Liberty files into ``views/``, where they are committed. The GDS,
+the netlists and the SPEF are rebuilt from the repository and never
+committed. Each step checks its own output and stops on a missing input, a
+LEF without pins or a Liberty without timing arcs (``make handoff-fails``
+shows the checks refusing such files).
+
+The Liberty models are written one corner a session, from the func
+constraints without port drivers, so that the parent adds its own. The mode
+SDC files keep the project's drivers and loads (``sky130_fd_sc_hd__buf_4`` and
+20 fF), since the port budgets assume them. Their budgets are plain numbers
+against a register clock pin of the routed netlist, chosen nearest the mean
+clock arrival at all three corners, so they only hold with that netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - file
+     - corner or mode
+     - made by
+   * - ``beas_rre.gds``
+     - all
+     - ``make handoff``, a copy of the merged layout that sign-off judged
+       (``make gds``, ``flow/gds.py``)
+   * - ``beas_rre.lef``, also in ``views/``
+     - all
+     - ``make views``, ``flow/views.tcl``: size and site, signal pins on
+       met2 and met3, ``vccd1`` and ``vssd1`` on the met5 straps,
+       met1 to met4 obstructed
+   * - ``beas_rre_ss_100C_1v60.lib``, also in ``views/``
+     - slow: ss, 1.60 V, 100 C, maximum RC
+     - ``make views``, ``flow/views.tcl`` from ``beas_rre_slow.spef``
+   * - ``beas_rre_tt_025C_1v80.lib``, also in ``views/``
+     - typical: tt, 1.80 V, 25 C, nominal RC
+     - ``make views``, ``flow/views.tcl`` from ``beas_rre_typical.spef``
+   * - ``beas_rre_ff_n40C_1v95.lib``, also in ``views/``
+     - fast: ff, 1.95 V, -40 C, minimum RC
+     - ``make views``, ``flow/views.tcl`` from ``beas_rre_fast.spef``
+   * - ``beas_rre_slow.spef``, ``beas_rre_typical.spef``,
+       ``beas_rre_fast.spef``
+     - slow, typical, fast
+     - ``make views``, ``flow/extract.tcl`` with the kit's maximum, nominal
+       and minimum extraction rules
+   * - ``beas_rre.v``
+     - all
+     - ``make views``, ``flow/views.tcl``: routed netlist
+   * - ``beas_rre_power.v``
+     - all
+     - ``make views``, ``flow/views.tcl``: routed netlist with supply
+       connections, for the chip's LVS
+   * - ``beas_rre_func.sdc``
+     - func
+     - ``make views``, ``flow/views.tcl`` from ``constraints/beas_rre_func.sdc``
+   * - ``beas_rre_shift.sdc``
+     - shift
+     - ``make views``, ``flow/views.tcl`` from ``constraints/beas_rre_shift.sdc``
+
+The SRAM macros have a typical view only. Each Liberty file names, in a
+comment near its top, the arcs that rest on that view. On the final layout
+that the views were first built from, these were the pulse-width checks of
+``clk_core``, which clocks the macros, and no port had a path that starts or
+ends at a macro.
 
 Clocks
 ------
@@ -13,42 +82,60 @@ Clocks
 ================ ========== ============================================================
 clock            period     what the SoC provides
 ================ ========== ============================================================
-``clk_core``     13.333 ns  PLL output, north edge
-``clk_cfg``      26.667 ns  divide-by-2 of ``clk_core``, rising edges aligned with
-                            ``clk_core`` at the block's pins within the block's skew
-                            budget (0.6 ns), north edge
-``clk_rx``       16.026 ns  radio baseband clock, any phase, south edge
-``clk_fab``      20.000 ns  fabric clock, any phase, west edge at mid-height
+``clk_core``     13.333 ns  PLL output, at the north edge
+``clk_cfg``      26.667 ns  ``clk_core`` divided by 2, rising edges aligned with
+                            ``clk_core``'s at the pins, at the north edge
+``clk_rx``       16.026 ns  radio baseband clock, any phase, at the south edge
+``clk_fab``      20.000 ns  fabric clock, any phase, at the west edge
 ================ ========== ============================================================
 
 Paths between ``clk_core`` and ``clk_cfg`` are timed inside the block as one
-synchronous pair, so the SoC must deliver ``clk_cfg`` as a divided copy of
-the same ``clk_core`` edge and not as a separate PLL output. ``clk_rx`` and
-``clk_fab`` may have any frequency up to their stated one.
+synchronous pair, with ``clk_cfg`` generated from ``clk_core`` and its edges at
+the pins taken as aligned. The SoC must therefore deliver ``clk_cfg`` as a
+divided copy of the same ``clk_core`` edge. Any offset between the two edges
+at the pins comes out of the slack of the paths between them, so
+``clk_cfg``'s rising edge must reach its pin within the window below of
+``clk_core``'s (``make clock-pair``, run 016, extracted wires, 5% OCV and
+50 ps hold uncertainty counted):
+
+======== ============================ ============================
+corner   ``clk_cfg`` early by at most ``clk_cfg`` late by at most
+======== ============================ ============================
+slow     0.461 ns                     0.943 ns
+typical  0.186 ns                     0.456 ns
+fast     0.103 ns                     0.249 ns
+======== ============================ ============================
+
+The fast corner binds: the hold of the ``clk_cfg`` to ``clk_core`` paths
+limits an early ``clk_cfg``, and the hold of the ``clk_core`` to ``clk_cfg``
+paths a late one. Inside the block the clock trees reach the registers
+3.48 ns after the pins at most (``clk_core``, slow corner), with
+0.26 ns of skew within ``clk_core``. ``clk_rx`` and ``clk_fab`` may have any
+frequency up to their stated one and any phase.
 
 Resets
 ------
 
-Each domain has an active-low reset that may be asserted at any time and
-released at any time. Release is synchronized inside. A domain may be reset
-alone; the specification's table *Reset of one domain alone* gives the
-effect. A port is ready at the earliest on the third rising edge of its clock
-after its reset input rises.
+Each domain has an active-low reset, ``rst_core_n``, ``rst_cfg_n``,
+``rst_rx_n`` and ``rst_fab_n``, which may be asserted and released at any
+time. Assertion acts at once, except in the register write channel and the
+staging registers, which clear on the second or third ``clk_cfg`` edge after
+``rst_cfg_n`` falls, so ``clk_core`` must keep running while ``rst_cfg_n`` is
+low. Release is synchronized inside, and a port is ready at the earliest on
+the third rising edge of its clock after its reset input rises. A domain may
+be reset alone; the specification's table *Reset of one domain alone* gives
+the effect, and ``make reset-crossings`` lists the crossings between reset
+domains with the scheme that makes each safe. The resets are timed to their
+synchronizers within one period of their own clock (``set_max_delay`` in the
+SDC), so the SoC's reset tree must meet that.
 
-Test
-----
-
-``test_mode`` bypasses the reset synchronizers and must be 0 in use.
-``scan_en`` shifts the eight chains and must be 0 in use. In shift every clock
-port runs at 25 MHz. Chains 0 to 4 are on ``clk_core``, chain 5 on
-``clk_cfg``, chain 6 on ``clk_rx`` and chain 7 on ``clk_fab``. The SRAMs are
-not accessed while ``scan_en`` is 1.
-
-Port timing
------------
+Port budgets
+------------
 
 Budgets are input and output delays outside the block, counted from the mean
-clock arrival at the block's port registers.
+clock arrival at the block's port registers. The hand-off SDC gives them as
+plain ``set_input_delay`` and ``set_output_delay`` values against a register
+clock pin of the routed netlist near that mean.
 
 ================= ========= ============ ============
 ports             clock     min (ns)     max (ns)
@@ -59,24 +146,104 @@ ports             clock     min (ns)     max (ns)
 ``s_axil_*``      clk_cfg   0.0          13.3
 ``irq``           clk_cfg   0.0          13.3
 ``m_res_*``       clk_core  0.0          6.0
+``scan_*``        own chain 0.0          30% of 40 ns
 ================= ========= ============ ============
 
-Every port is modelled as driven by sky130_fd_sc_hd__buf_4 and loaded with
-20 fF.
+Every port is modelled as driven by ``sky130_fd_sc_hd__buf_4`` and loaded with
+20 fF. The Liberty models leave the drivers out, so that the parent's own are
+counted.
 
 Power
 -----
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.8 V. The supply
-pins are the met5 strap ends on the west and east edges, and the SoC grid
-must feed both edges. Signals use met1 to met4, and met5 carries power only,
-so the SoC may route its own met5 over the block only as power. The static
-drop inside the block is held to 3% of the supply per rail; the SoC's own
-drop adds to it.
+The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.8 V. The LEF's
+supply pins are the met5 straps, 3.2 um wide on a 60 um pitch, and the
+sign-off run feeds them at their ends on the west and east edges, where the
+SoC grid must connect on met5. Signals use met1 to met4, and met5 carries
+power only, so the SoC may cross the block on met5 with power alone. The
+static drop inside the block is 0.28% (5.1 mV) of the supply on the worst rail (run
+016, an estimate, since each SRAM is taken at the specification's 5 mW). The
+block and the SoC share the 3% budget, since their drops add, so the SoC grid
+may drop at most 2.7% up to the block's edges.
 
-SRAM caveats
-------------
+Scan
+----
+
+``test_mode`` bypasses the reset synchronizers and ``scan_en`` shifts the
+chains. Both must be 0 in use. In shift every clock port runs at 25 MHz from
+the tester, and while ``scan_en`` is 1 the SRAMs are not accessed.
+
+===== ============== =========== ============ =============
+chain clock          flops       scan in      scan out
+===== ============== =========== ============ =============
+0     ``clk_core``   1,430       scan_in[0]   scan_out[0]
+1     ``clk_core``   1,431       scan_in[1]   scan_out[1]
+2     ``clk_core``   1,430       scan_in[2]   scan_out[2]
+3     ``clk_core``   1,431       scan_in[3]   scan_out[3]
+4     ``clk_core``   1,430       scan_in[4]   scan_out[4]
+5     ``clk_cfg``    900         scan_in[5]   scan_out[5]
+6     ``clk_rx``     553         scan_in[6]   scan_out[6]
+7     ``clk_fab``    524         scan_in[7]   scan_out[7]
+===== ============== =========== ============ =============
+
+``make scan-shift`` shifts a pattern through every chain of the routed
+netlist. The test ports sit on the north edge east of the register pins.
+
+Hold-buffer area
+----------------
+
+The hold buffers are the cells that timing repair added for hold after the
+clock trees and in the ECO stage. ``make hold-buffers`` times each mode with
+its own constraints on the final layout at each corner, and counts a buffer
+as needed at a corner where the worst hold path through it would fail
+without the hold buffers on it. The figures below are from run 016, as a
+share of 507,892 um2 of standard cells (fill, decap and tap cells left
+out), against the limit of 8%.
+
+====== ======== ======= ========= =======
+mode   corner   needed  area um2  share
+====== ======== ======= ========= =======
+func   slow     0       0         0.00%
+func   typical  0       0         0.00%
+func   fast     2       18        0.004%
+shift  slow     0       0         0.00%
+shift  typical  0       0         0.00%
+shift  fast     2       18        0.004%
+placed all      525     2,110     0.42%
+====== ======== ======= ========= =======
+
+The placed buffers by the kind of their worst path at the fast corner are
+406 on paths from ``clk_cfg`` to ``clk_core`` (1,650 um2), 75 within ``clk_core`` (283 um2), 35 on scan paths (133 um2), 5 on scan ports and 4 on other ports (44 um2). Most sit on paths from ``clk_cfg`` to ``clk_core``, where the
+registers of the two clocks share no clock cell and the fast corner leaves
+the least hold, and the rest on scan paths from a flop's output to the next
+scan input and on short paths within ``clk_core``. The kit's scan flops check
+hold on their data and scan inputs alike, so the two modes need the same
+buffers. No needed buffer has a path that starts or ends at an SRAM, so none
+of these figures rests on the SRAM's typical-only view.
+
+SRAM estimates
+--------------
 
 The eight SRAM macros have a typical-corner timing view only. Every timing
-figure that involves them is an estimate at the slow and fast corners, and
-is derated by 10% for that reason.
+figure that involves them is an estimate at the slow and fast corners and is
+derated by 10% for that reason, and so are their clock-to-output arcs in the
+block's Liberty models. The macros' address and mask pins carry a 0.04 ns
+slew limit that no cell of the kit meets at the slow corner. Sign-off holds
+them to the SDC's 1.5 ns, and the flow drives every SRAM input within
+0.5 ns, the macro's default limit (``make sram-pins``, worst 0.393 ns at
+the slow corner). Those slews lie beyond the 0.04 ns end of the macro's
+tables, so the figures at the macro pins are estimates too.
+
+Known functional issue
+----------------------
+
+Review row S2 stays open in release 1.0. The pulse template's sidelobe three
+lags out of the main lobe is a local maximum at about 14% of the peak. When
+DETECT_THR lies below that sidelobe, a strong tag at lag 0 to 2 of slot s+1
+can give an extra record at lag 125 to 127 of slot s (the specification's
+review case, round 1, slot 12). Its cancellation reaches into the first taps
+of slot s+1, which the engine corrects with slot s, so the tag's own record
+may be affected as well. Software should set DETECT_THR above 14% of the
+strongest expected peak, or treat a record at lag 125 to 127 as suspect when
+the next slot holds a much stronger record at lag 0 to 2. A fix is planned
+as a functional ECO after release 1.0.

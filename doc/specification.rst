@@ -127,7 +127,7 @@ Lag L (0 .. 127) is a candidate when both hold:
 * m(L) > m(L + 1). A lag on a rise towards a later lag never wins, so a
   responder at the start of the next slot, whose correlation peaks at lag 128,
   gives no record in this slot.
-* |L - F| > GUARD for every lag F of a responder already found in this slot.
+* ``abs(L - F) > GUARD`` for every lag F of a responder already found in this slot.
   Each pass therefore looks for a new responder; the residual of one already
   found cannot use up a pass.
 
