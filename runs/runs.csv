@@ -12,3 +12,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 014,2026-12-22,57a6a76,whole sign-off (SIGNOFF PASS with --record),0.897,0.000,0.153,12 gcell edges,0,514084,42832
 015,2026-12-22,8ddeea7,routed and streamed (closure: no overflow; SRAM inputs at 0.5 ns; RTL reset fixes),0.764,0.000,0.064,0 gcell edges,0,507892,43038
 016,2026-12-22,be596f6,clean make signoff (SIGNOFF PASS with --record),1.063,0.000,0.063,0 gcell edges,0,507892,43038
+017,2026-12-22,b930582,release make signoff (SIGNOFF PASS with --release),1.063,0.000,0.063,0 gcell edges,0,507892,43038
