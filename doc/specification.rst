@@ -76,10 +76,11 @@ pass cancels        searches for
 4    responder 3    a further peak, reported as a flag
 ==== ============== ==================================
 
-A pass streams residual taps r[0] to r[135] of the slot: taps 0 to 127 of the
-slot, then taps 0 to 7 of the next slot, so that a pulse near lag 127 is
-correlated and cancelled whole. For slot 15, taps 128 to 135 read as zero,
-are never corrected and are never written. Each tap is read from its bank,
+A pass streams residual taps r[0] to r[137] of the slot: taps 0 to 127 of the
+slot, then taps 0 to 9 of the next slot, so that a pulse near lag 127 is
+correlated and cancelled whole and the start of the next slot can be judged
+(see *Slot boundary*). For slot 15, taps 128 to 137 read as zero, are never
+corrected and are never written. Each tap is read from its bank,
 corrected, written back to the same address and used for correlation in the
 same pass. A pass whose peak is not above the detection threshold ends the
 slot. An empty slot therefore stops after pass 1 even with a threshold of
@@ -102,13 +103,14 @@ template part is stored as -32,767, so a conjugate never overflows.
 Correlation
 ~~~~~~~~~~~
 
-For lag L = 0 .. 128::
+For lag L = 0 .. 130::
 
     cI(L) = sum over k = 0..7 of ( TI[k] * rI[L+k] + TQ[k] * rQ[L+k] )
     cQ(L) = sum over k = 0..7 of ( TI[k] * rQ[L+k] - TQ[k] * rI[L+k] )
 
 This is conj(T[k]) times r[L+k], exact. Each part fits in 36 bits signed.
-Lag 128 is computed only to judge lag 127 (see the peak rule).
+Lags 128 to 130 are computed only to judge the lags before them (see the peak
+rule).
 
 Magnitude
 ~~~~~~~~~
@@ -122,18 +124,81 @@ m(L) is unsigned and below 2^24.
 Peak
 ~~~~
 
-Lag L (0 .. 127) is a candidate when both hold:
+Lag L (0 .. 127) is a candidate when all three hold:
 
 * m(L) > m(L + 1). A lag on a rise towards a later lag never wins, so a
   responder at the start of the next slot, whose correlation peaks at lag 128,
   gives no record in this slot.
 * ``abs(L - F) > GUARD`` for every lag F of a responder already found in this slot.
-  Each pass therefore looks for a new responder; the residual of one already
+  Each pass therefore looks for a new responder. The residual of one already
   found cannot use up a pass.
+* For L = 119 .. 127, m(L) > Z, where the zone floor is::
+
+      Z = max( m(128), m(129), m(130) ) >> 2
+
+  These nine lags form the boundary zone. Lags 0 to 118 have no floor.
 
 The peak lag Lp is the candidate with the largest m, the smallest lag on a tie,
 and the peak P = m(Lp). With no candidate, P = 0. The pass finds a responder
 when P > DETECT_THR.
+
+Slot boundary
+~~~~~~~~~~~~~
+
+A responder near the start of the next slot leaves its correlation in this
+slot's last lags. With the template of the bench, a responder whose main lobe
+is at lag M has sidelobes at M - 1 to M - 7 of 68.8, 12.5, 14.3, 9.5, 0.9,
+0.8 and 0.2% of the main lobe, and the one at M - 3 is a local maximum. For a
+tag at lag 0, 1 or 2 of the next slot, M is 128, 129 or 130, and that
+sidelobe lies at lag 125, 126 or 127. Without the zone floor it is a
+candidate, gives a record whenever it is above DETECT_THR, and its
+cancellation, which reaches the first taps of the next slot, damages the
+tag's own record there. Release 1.0 had this fault (review row S2). It read
+taps 0 to 7 of the next slot, computed lags 0 to 128 and had no zone floor,
+and is otherwise the same as release 1.1, which this document describes.
+
+The zone floor removes it. Every sidelobe M - 1 to M - 7 of a main lobe at
+128 to 130 falls in lags 119 to 127, and the floor is a quarter of that main
+lobe, well above the largest sidelobe (14.3%, or 16% after the magnitude
+approximation). No lag of the zone can then win, at any DETECT_THR, and the
+slot leaves the next slot's taps untouched, so the tag's record is the one it
+has with this slot empty. A responder at lags 119 to 127 with nothing at the
+start of the next slot is kept, because its own lags 128 to 130 lie on its
+falling side and are at most 68.8% of its peak. The zone starts at lag 119,
+so that it begins on a group boundary with three, four and five lanes.
+
+The rule gives up a weak responder in the zone next to a strong tag across
+the boundary. The table lists the smallest amplitude, against a tag of
+amplitude 1 at lag t of the next slot, at which a responder at lag L of this
+slot still gives its record (a record within one lag of L). The figures come
+from the reference model without noise, over phases in steps of 30 degrees,
+with DETECT_THR at 1,000 (``model/boundary_figures.py``).
+
+======= = ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+release t L=117 118   119   120   121   122   123   124   125   126   127
+======= = ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+1.1     0 0.02  0.02  0.26  0.26  0.26  0.28  0.26  0.34  0.86  0.96  never
+1.1     1 0.02  0.02  0.26  0.26  0.26  0.26  0.28  0.26  0.34  0.86  never
+1.1     2 0.02  0.02  0.26  0.26  0.26  0.26  0.26  0.28  0.26  0.34  0.86
+1.0     0 0.02  0.02  0.02  0.02  0.02  0.10  0.16  0.02  0.76  0.60  never
+1.0     1 0.02  0.02  0.02  0.02  0.02  0.02  0.10  0.16  0.02  0.76  never
+1.0     2 0.02  0.02  0.02  0.02  0.02  0.02  0.02  0.10  0.16  0.02  0.76
+======= = ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+In release 1.1 a responder in the zone must be about a quarter of the tag or
+stronger, and at the tag's sidelobe three lags before its main lobe (M - 3)
+0.86 of it. Release 1.0 reported such a responder down to DETECT_THR, but its
+0.02 at M - 3 is the sidelobe's own false record. At M - 2 and M - 1, on the
+rise of the tag's main lobe, both releases need nearly the tag's amplitude or
+lose the responder, through the rule m(L) > m(L + 1).
+
+The pulse itself reaches further back than the template. Its precursor, at
+lags M - 10 and earlier, makes local maxima of at most 0.18% of the tag's peak
+(740 for a tag of amplitude 1, 1,524 at full scale). These lie outside the
+zone, below the noise of a real CIR (about 1,700 at the bench's noise), and
+give a record only with DETECT_THR below them in a slot without noise. Such a
+record's cancellation ends at tap 125 of this slot, so the tag's record is
+unchanged.
 
 Leading edge
 ~~~~~~~~~~~~
@@ -184,13 +249,13 @@ E_T) and picks AMP_SHIFT so that RECIP lies below 65,536. For example a
 template with parts near 16,384 has E_T near 2^32, and AMP_SHIFT = 19 gives
 RECIP = 16,384.
 
-In the next pass, each tap r[Lp + k] (k = 0 .. 7, Lp + k <= 135) is
-corrected as it is read::
+In the next pass, each tap r[Lp + k] (k = 0 .. 7) is corrected as it is
+read::
 
     rI = sat16( rI - dI[k] )
     rQ = sat16( rQ - dQ[k] )
 
-and the corrected value is written back and correlated. Taps 128 to 135 of
+and the corrected value is written back and correlated. Taps 128 to 137 of
 slot 15 are zeros and are not corrected. Saturation keeps a tap of -30,000
 corrected by +5,000 at -32,768 instead of wrapping to a large positive value.
 
@@ -253,11 +318,23 @@ and ``FIGURE round_cycles N``.
 
 The lanes are lag-parallel. With N lanes (parameter ``LANES``, 3 to 5) a lane
 computes one lag of a group of N, one template tap per cycle, so a group
-takes eight cycles, and a pass covers lags 0 to 128 in ceil(129 / N) groups
+takes eight cycles, and a pass covers lags 0 to 130 in ceil(131 / N) groups
 (264 cycles with four lanes). That leaves 11 cycles a pass for pipeline fill,
 drain and the scaling between passes. The loop from SRAM read to residual
 write-back takes at most six cycles, and the peak compare-select across lanes
 takes one.
+
+The boundary zone costs nothing with four lanes, whose last group (lags 128
+to 131) already held lags 129 and 130 in release 1.0. With three or five
+lanes it adds one group, eight cycles a pass. The two extra taps of the next
+slot are read while the lanes work on earlier groups. The zone does move some
+decisions later. A pass reports its result after the group that holds lag
+127, and that report is final only when no lag of the zone is above the best
+lag before it, since the zone floor is known only after the last group. The
+other passes decide one zone check cycle after the last group, nine cycles
+later, as a pass with a candidate at lag 127 did in release 1.0. In the
+workload, whose responders lie at lags 3 to 118, this happens only when noise
+is the best candidate of a pass.
 
 Clocks and resets
 -----------------

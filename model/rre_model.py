@@ -6,6 +6,10 @@ which cancels the responder found by the pass before, correlates the residual
 against the template and searches for the next responder. All arithmetic is
 on Python integers, whose >> is the arithmetic shift the hardware uses.
 
+Release 1.1 changes only the peak rule at the end of a slot (find_peak), and
+reads two more taps of the next slot for it. Every entry point takes the
+release, 1.0 by default.
+
 Run as a script with a case folder to recompute its expected records.
 """
 
@@ -20,6 +24,15 @@ TEMPLATE_TAPS = 8
 PASS_TAPS = SLOT_TAPS + TEMPLATE_TAPS
 LAGS = SLOT_TAPS + 1
 MAX_PASSES = 4
+
+# Release 1.1 reads two more taps of the next slot, so that lags 128 to 130
+# are known, and holds lags 119 to 127 to a quarter of the largest of them.
+RELEASE_1_0 = "1.0"
+RELEASE_1_1 = "1.1"
+RELEASES = (RELEASE_1_0, RELEASE_1_1)
+FAR_LAGS = range(128, 131)
+ZONE_FIRST = 119
+FAR_SHIFT = 2
 EDGE_DEPTH = 16
 WORD_MASK = 0xFFFFFFFF
 
@@ -238,13 +251,26 @@ def magnitude(ci, cq):
     return (large + (small >> 1)) >> 11
 
 
-def find_peak(magnitudes, found_lags, guard):
+def pass_taps(release):
+    return PASS_TAPS + 2 if release == RELEASE_1_1 else PASS_TAPS
+
+
+def pass_lags(release):
+    return FAR_LAGS.stop if release == RELEASE_1_1 else LAGS
+
+
+def find_peak(magnitudes, found_lags, guard, release=RELEASE_1_0):
+    zone_floor = 0
+    if release == RELEASE_1_1:
+        zone_floor = max(magnitudes[lag] for lag in FAR_LAGS) >> FAR_SHIFT
     peak_lag = None
     peak = 0
     for lag in range(SLOT_TAPS):
         if magnitudes[lag] <= magnitudes[lag + 1]:
             continue
         if any(abs(lag - found) <= guard for found in found_lags):
+            continue
+        if lag >= ZONE_FIRST and magnitudes[lag] <= zone_floor:
             continue
         if peak_lag is None or magnitudes[lag] > peak:
             peak_lag = lag
@@ -288,11 +314,12 @@ def scaled_template(ci, cq, config, counters):
     return correction
 
 
-def process_slot(residual, slot, config, round_number):
+def process_slot(residual, slot, config, round_number, release=RELEASE_1_0):
     result = SlotResult(slot=slot)
     counters = result.saturations
     base = slot * SLOT_TAPS
-    stored = min(PASS_TAPS, TAPS - base)
+    read = pass_taps(release)
+    stored = min(read, TAPS - base)
     pending = None
 
     for pass_number in range(1, MAX_PASSES + 1):
@@ -312,10 +339,10 @@ def process_slot(residual, slot, config, round_number):
                 )
             pending = None
 
-        taps = residual[base:base + stored] + [(0, 0)] * (PASS_TAPS - stored)
-        sums = [correlate(config.template, taps, lag) for lag in range(LAGS)]
+        taps = residual[base:base + stored] + [(0, 0)] * (read - stored)
+        sums = [correlate(config.template, taps, lag) for lag in range(pass_lags(release))]
         magnitudes = [magnitude(ci, cq) for ci, cq in sums]
-        peak_lag, peak = find_peak(magnitudes, result.peak_lags, config.guard)
+        peak_lag, peak = find_peak(magnitudes, result.peak_lags, config.guard, release)
         found = peak > config.detect_thr
         result.pass_results.append(PassResult(peak_lag, peak, found, magnitudes))
 
@@ -337,12 +364,14 @@ def process_slot(residual, slot, config, round_number):
     return result
 
 
-def process_round(cir, config, round_number=0):
+def process_round(cir, config, round_number=0, release=RELEASE_1_0):
     """Process one accepted round of 2,048 (I, Q) taps."""
+    if release not in RELEASES:
+        raise ValueError(f"no release {release}")
     residual = [tuple(tap) for tap in cir]
     if len(residual) != TAPS:
         raise ValueError(f"a round holds {TAPS} taps, got {len(residual)}")
-    slots = [process_slot(residual, slot, config, round_number) for slot in range(SLOTS)]
+    slots = [process_slot(residual, slot, config, round_number, release) for slot in range(SLOTS)]
     return RoundResult(round_number, slots, residual)
 
 
@@ -393,7 +422,7 @@ class StreamResult:
     finished: int
 
 
-def run_stream(configs, words, reset_domain=RESET_NONE, reset_index=None):
+def run_stream(configs, words, reset_domain=RESET_NONE, reset_index=None, release=RELEASE_1_0):
     """Frame a stream and process every accepted round.
 
     configs gives the configuration of each accepted round in order, the last
@@ -423,7 +452,7 @@ def run_stream(configs, words, reset_domain=RESET_NONE, reset_index=None):
             round_number = position - lost
         else:
             round_number = position
-        result = process_round(cir, config, round_number)
+        result = process_round(cir, config, round_number, release)
         rounds.append(result)
         records.extend(record.pack() for record in result.records)
         if lost is not None and position == lost - 1:
@@ -450,7 +479,7 @@ def read_writes(path):
     return [(value >> 32, value & WORD_MASK) for value in read_hex(path)]
 
 
-def run_case(folder):
+def run_case(folder, release=RELEASE_1_0):
     """Model a case folder. A cfg_b.hex configures the second round and after."""
     folder = Path(folder)
     words = read_words(folder)
@@ -459,12 +488,12 @@ def run_case(folder):
     configs = [config_from_writes(read_writes(folder / "cfg.hex"))]
     if (folder / "cfg_b.hex").exists():
         configs.append(config_from_writes(read_writes(folder / "cfg_b.hex")))
-    return run_stream(configs, words, meta[3], reset_index), configs, meta
+    return run_stream(configs, words, meta[3], reset_index, release), configs, meta
 
 
-def check_case(folder):
+def check_case(folder, release=RELEASE_1_0):
     folder = Path(folder)
-    result, configs, meta = run_case(folder)
+    result, configs, meta = run_case(folder, release)
     expected = read_hex(folder / "expect.hex")
     problems = []
     if result.records != expected:
@@ -486,19 +515,23 @@ def check_case(folder):
     if len(configs) > 1:
         cir = [unpack_tap(word) for word, _ in read_words(folder)[:TAPS]]
         for name, config in zip(("expect_a.hex", "expect_b.hex"), configs):
-            records = [record.pack() for record in process_round(cir, config, 0).records]
+            records = [record.pack() for record in process_round(cir, config, 0, release).records]
             if records != read_hex(folder / name):
                 problems.append(f"{folder.name}: records differ from {name}")
     return problems
 
 
 def main(arguments):
-    if not arguments:
-        print("usage: rre_model.py CASE_FOLDER...")
+    release = RELEASE_1_0
+    if arguments[:1] == ["--release"]:
+        release = arguments[1] if len(arguments) > 1 else ""
+        arguments = arguments[2:]
+    if not arguments or release not in RELEASES:
+        print("usage: rre_model.py [--release 1.0|1.1] CASE_FOLDER...")
         return 2
     failures = 0
     for folder in arguments:
-        problems = check_case(folder)
+        problems = check_case(folder, release)
         for problem in problems:
             print(problem)
         failures += bool(problems)
