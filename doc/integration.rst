@@ -221,6 +221,23 @@ hold on their data and scan inputs alike, so the two modes need the same
 buffers. No needed buffer has a path that starts or ends at an SRAM, so none
 of these figures rests on the SRAM's typical-only view.
 
+Only two of the 525 placed buffers are needed at some corner. The others were
+inserted for margin, not for a violation. Hold repair (``repair_timing
+-hold`` with a margin of 0.05 ns) ran twice, with the slow and fast corners
+loaded in one session and the clocks propagated through the built trees,
+``clk_cfg`` with its trunk delay cells. After the clock trees, on wires
+estimated from the placement, it inserted 4 buffers. At global routing, on
+wires estimated from the global routes, no endpoint failed hold, but 18 lay
+between 0.035 ns and the margin, and the repair inserted 521 buffers on their
+fan-in to bring the worst to 0.074 ns (``build/flow/5_1_grt.log``). The margin
+was set to cover the 0.047 ns that routed and extracted wires took off the
+``clk_cfg`` to ``clk_core`` paths in run 012. On the final layout, with
+sign-off's extraction and one corner a session, the worst hold path through
+each of the 523 spare buffers still meets hold without it in both modes at
+every corner. They stay in releases 1.0 and 1.1, and are area (2,092 um2,
+0.41%) that a later layout can recover by repairing hold on the routed and
+extracted design alone.
+
 SRAM estimates
 --------------
 

@@ -11,7 +11,7 @@ draw               before (0b18fa5)      after (74f9830)
 =================  ====================  ====================
 all                26 of 30, 86.7%       28 of 30, 93.3%
 control            19 of 20, 95.0%       19 of 20, 95.0%
-survivors          1, 20, 21, 27, 109    1, 21, 109
+survivors          1, 20, 21, 27, 109    1, 21, 109 (now 108)
 =================  ====================  ====================
 
 The check's own lines after the change::
@@ -60,7 +60,9 @@ shadow is read only by a timestamp job, at ``job_start``, which follows a pass. 
 begins with a take, and the take loads the shadow from the committed set, so the reset value
 is never read.
 
-Mutant 109 loads the timestamp unit's ``further`` register in every cycle without a resolve
+Mutant 108 (numbered 109 in this run; the reset-domain fix of commit 756cf61
+changed the draw's numbering, and the sign-off run now reports it as 108 at the
+same line) loads the timestamp unit's ``further`` register in every cycle without a resolve
 instead of at the resolve (``rtl/rre_timestamp.sv:255``). The register reaches a record only
 through ``resolve ? resolve_further : further``, that is on a push with ``waiting`` set, and
 ``waiting`` is set only by a resolve that comes before the job has reached DONE. A job starts
