@@ -3,6 +3,7 @@
 Runs under pytest or as a plain script.
 """
 
+import random
 import shutil
 import subprocess
 import sys
@@ -13,11 +14,14 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
+import gen_cases  # noqa: E402
 import rre_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ["workload", "review", "framing", "rst_rx", "rst_core", "rst_cfg", "rst_fab",
               "fast", "backpressure", "config", "take"]
+ECO_CASES = ROOT / "eco" / "cases"
+ECO_CASE_NAMES = CASE_NAMES + ["boundary"]
 
 
 def make_config(template, guard=2, amp_shift=16, recip=26214, slot_base=0, slot_pitch=0x2000):
@@ -335,6 +339,117 @@ def test_check_fails_on_a_changed_record():
         lines[5] = f"{int(lines[5], 16) ^ 1:016x}"
         (copy / "expect.hex").write_text("\n".join(lines) + "\n")
         assert model.check_case(copy) != []
+
+
+# slot boundary of release 1.1
+
+# The bench's amplitudes against the template, None for full scale, at a few phases.
+BENCH_AMPLITUDES = (0.15, 0.5, 1.0, 1.6, 2.2, None)
+PHASES = (0, 45, 100, 160, 250)
+
+
+def quiet_round(layout):
+    return gen_cases.synthesize(layout, random.Random(0), quiet_slots=range(model.SLOTS))
+
+
+def found_lags(slot):
+    return [result.peak_lag for result in slot.pass_results if result.found]
+
+
+def packed(slot):
+    return [record.pack() for record in slot.records]
+
+
+def test_zone_rules_out_the_next_slot_sidelobe():
+    # A tag at lag t of slot 1 puts its sidelobe at lag 125 + t of slot 0. Release 1.0 finds it
+    # whenever DETECT_THR is below it. Release 1.1 finds no lag of the zone at any DETECT_THR,
+    # and slot 0 leaves slot 1's taps as they are, so the tag's records are those it has with
+    # slot 0 all zeros. Slot 0 still finds the precursor of strong tags at low thresholds.
+    review = gen_cases.review_setting().config()
+    slot_0 = slice(0, model.SLOT_TAPS)
+    slot_1 = slice(model.SLOT_TAPS, 2 * model.SLOT_TAPS)
+    precursors = 0
+    for lag in (0, 1, 2):
+        for amplitude in BENCH_AMPLITUDES:
+            for phase in PHASES:
+                cir = quiet_round({1: [gen_cases.tag(lag, amplitude, phase)]})
+                emptied = list(cir)
+                emptied[slot_0] = [(0, 0)] * model.SLOT_TAPS
+                first = model.process_slot(list(cir), 0, replace(review, detect_thr=0), 0)
+                sidelobe = first.pass_results[0].magnitudes[125 + lag]
+                for threshold in sorted({0, 1, 100, 700, 1000, 2000, 10000, 24000,
+                                         sidelobe - 1, sidelobe, 2 * sidelobe}):
+                    config = replace(review, detect_thr=threshold)
+                    case = f"tag at lag {lag}, {amplitude}, phase {phase}, DETECT_THR {threshold}"
+                    earlier = model.process_slot(list(cir), 0, config, 0, model.RELEASE_1_0)
+                    assert (125 + lag in found_lags(earlier)) == (threshold < sidelobe), case
+
+                    residual = list(cir)
+                    slot = model.process_slot(residual, 0, config, 0, model.RELEASE_1_1)
+                    assert all(found < model.ZONE_FIRST for found in found_lags(slot)), case
+                    assert residual[slot_1] == cir[slot_1], case
+                    tag_slot = model.process_slot(residual, 1, config, 0, model.RELEASE_1_1)
+                    alone = list(emptied)
+                    model.process_slot(alone, 0, config, 0, model.RELEASE_1_1)
+                    alone_slot = model.process_slot(alone, 1, config, 0, model.RELEASE_1_1)
+                    assert packed(tag_slot) == packed(alone_slot), case
+                    precursors += bool(slot.records)
+    assert precursors > 0
+
+
+def test_zone_keeps_a_responder_alone():
+    # A responder at lags 119 to 127 with nothing in the next slot is found and timed as in
+    # release 1.0. What the two releases find after it agrees too, unless its cancellation
+    # saturates: a saturated cancellation at lag 127 leaves a residual at lags 128 to 130 whose
+    # floor can hold back a residual peak that release 1.0 recorded.
+    review = gen_cases.review_setting().config()
+    for lag in range(model.ZONE_FIRST, model.SLOT_TAPS):
+        for amplitude in BENCH_AMPLITUDES:
+            for phase in PHASES:
+                cir = quiet_round({0: [gen_cases.tag(lag, amplitude, phase)]})
+                for threshold in (0, 1000, 24000):
+                    config = replace(review, detect_thr=threshold)
+                    case = f"responder at {lag}, {amplitude}, phase {phase}, DETECT_THR {threshold}"
+                    earlier = model.process_slot(list(cir), 0, config, 0, model.RELEASE_1_0)
+                    slot = model.process_slot(list(cir), 0, config, 0, model.RELEASE_1_1)
+                    assert abs(slot.peak_lags[0] - lag) <= 1, case
+                    assert slot.peak_lags[0] == earlier.peak_lags[0], case
+                    first, first_earlier = slot.records[0], earlier.records[0]
+                    assert (first.time, first.peak, first.edge_clipped) == \
+                        (first_earlier.time, first_earlier.peak, first_earlier.edge_clipped), case
+                    if not slot.saturations:
+                        assert packed(slot) == packed(earlier), case
+
+
+def test_eco_cases_match_model():
+    for name in ECO_CASE_NAMES:
+        assert model.check_case(ECO_CASES / name, model.RELEASE_1_1) == [], name
+
+
+def test_eco_cases_are_generated():
+    with tempfile.TemporaryDirectory() as folder:
+        subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--release", "1.1",
+                        "--out", folder], check=True, stdout=subprocess.DEVNULL)
+        written = sorted(path.relative_to(folder) for path in Path(folder).rglob("*")
+                         if path.is_file())
+        committed = sorted(path.relative_to(ECO_CASES) for path in ECO_CASES.rglob("*")
+                           if path.is_file())
+        assert written == committed
+        for path in written:
+            assert (ECO_CASES / path).read_bytes() == (Path(folder) / path).read_bytes(), path
+
+
+def test_eco_checks_fail_under_release_1_0():
+    # The cases and the plan of release 1.1 must not hold under release 1.0.
+    for name in ("review", "boundary"):
+        assert model.check_case(ECO_CASES / name, model.RELEASE_1_0) != [], name
+    config = gen_cases.review_setting().config()
+    for plan in (gen_cases.ECO_ROUND_1, gen_cases.ECO_ROUND_2, gen_cases.ECO_ROUND_3):
+        try:
+            gen_cases.review_round(random.Random(202), plan, config, (), model.RELEASE_1_0)
+        except gen_cases.CaseError:
+            continue
+        raise AssertionError("a plan of release 1.1 holds under release 1.0")
 
 
 def main():
