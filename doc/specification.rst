@@ -160,12 +160,25 @@ and is otherwise the same as release 1.1, which this document describes.
 The zone floor removes it. Every sidelobe M - 1 to M - 7 of a main lobe at
 128 to 130 falls in lags 119 to 127, and the floor is a quarter of that main
 lobe, well above the largest sidelobe (14.3%, or 16% after the magnitude
-approximation). No lag of the zone can then win, at any DETECT_THR, and the
-slot leaves the next slot's taps untouched, so the tag's record is the one it
-has with this slot empty. A responder at lags 119 to 127 with nothing at the
-start of the next slot is kept, because its own lags 128 to 130 lie on its
-falling side and are at most 68.8% of its peak. The zone starts at lag 119,
-so that it begins on a group boundary with three, four and five lanes.
+approximation). For one tag at lag 0, 1 or 2 of the next slot, no lag of the
+zone can then win, at any DETECT_THR, and the slot leaves the next slot's
+taps untouched, so the tag's record is the one it has with this slot empty.
+A single-path responder at lags 119 to 127 with nothing at the start of the
+next slot is kept, because its own lags 128 to 130 lie on its falling side
+and are at most 68.8% of its peak.
+
+A lag is judged once its right neighbour is known, so lag 119 is judged in
+the compare-select of the group that starts at lag 120. With three, four and
+five lanes that group starts the zone, and every group judges either zone
+lags alone or none.
+
+The floor protects only templates whose sidelobes stay below it. Firmware
+must write a template whose magnitude m, correlated against itself, has no
+local maximum at offsets -1 to -7 above 22% of its main lobe (a quarter, less
+the 11.8% that the magnitude approximation can add). The bench's template has
+14.3%. A template with a larger sidelobe, such as two spikes three taps
+apart, can still give a record in the zone (``rre_model.sidelobe_ratio``
+gives the figure for a template).
 
 The rule gives up a weak responder in the zone next to a strong tag across
 the boundary. The table lists the smallest amplitude, against a tag of
@@ -187,18 +200,44 @@ release t L=117 118   119   120   121   122   123   124   125   126   127
 
 In release 1.1 a responder in the zone must be about a quarter of the tag or
 stronger, and at the tag's sidelobe three lags before its main lobe (M - 3)
-0.86 of it. Release 1.0 reported such a responder down to DETECT_THR, but its
-0.02 at M - 3 is the sidelobe's own false record. At M - 2 and M - 1, on the
-rise of the tag's main lobe, both releases need nearly the tag's amplitude or
-lose the responder, through the rule m(L) > m(L + 1).
+0.86 of it. Release 1.0 reported such responders at smaller amplitudes, but
+its 0.02 at M - 3 is the sidelobe's own false record. At M - 2 and M - 1, on
+the rise of the tag's main lobe, both releases need nearly the tag's
+amplitude or lose the responder, through the rule m(L) > m(L + 1).
 
-The pulse itself reaches further back than the template. Its precursor, at
-lags M - 10 and earlier, makes local maxima of at most 0.18% of the tag's peak
-(740 for a tag of amplitude 1, 1,524 at full scale). These lie outside the
-zone, below the noise of a real CIR (about 1,700 at the bench's noise), and
-give a record only with DETECT_THR below them in a slot without noise. Such a
-record's cancellation ends at tap 125 of this slot, so the tag's record is
-unchanged.
+The same holds for a responder's own multipath. A first path in the zone
+whose stronger later path lies at lag 128 to 130 is given up when that path
+is over about four times stronger (a first path of 0.2 at lag 122 and a path
+of 1.0 at lag 130, for example). The stronger path is then reported in the
+next slot, at lag 0 to 2.
+
+Two tags at lags 0 to 2 of the next slot can interfere so that their summed
+correlation peaks in the zone, above every lag after it. With tags of 0.5 at
+lag 0 and 1.0 of opposite phase at lag 2, m(127) is 220,096 against m(128)
+of 169,503 and a floor of 105,884, so lag 127 is a candidate like any real
+responder there. The guarantee above is therefore for one tag. Such a pair
+is indistinguishable from a responder at lag 127 in the correlation alone.
+
+The pulse itself reaches further back than the template. Its precursor
+makes local maxima of about 0.18% of the tag's peak, ten lags before the
+main lobe (740 for a tag of amplitude 1, 1,524 at full scale and 1,989 for a
+tag clipped by the radio at three times the template). For a tag at lag 0
+that is lag 118, outside the zone. For a tag at lag 1 or 2 it is lag 119 or
+120, inside the zone and under the floor. Outside the zone these maxima lie
+at the level of the noise of a real CIR (about 1,700 at the bench's noise),
+and give a record only with DETECT_THR below them. Such a record's
+cancellation ends at tap 125 of this slot, so the tag's record is unchanged.
+
+The floor also applies in a slot's later passes. After a strong responder at
+lag 121 to 127 is cancelled, what is left of its pulse beyond the template
+(the residual at lags 128 to 130, which the correction of taps up to 134
+does not reach) sets the floor. After a responder of 2.2 times the template
+at lag 127, whose correction saturates, a responder of 0.1 at lag 120 is not
+reported, and neither is the residual at lag 124 that release 1.0 reported
+as a second responder with the further flag on the first. Noise can also lift a weak tag's sidelobe over
+the floor, whose margin is 9% of the tag's main lobe. That needs a tag under
+about 20 times the noise and a DETECT_THR near the noise, where noise alone
+already gives records.
 
 Leading edge
 ~~~~~~~~~~~~
@@ -225,7 +264,7 @@ clipped, the crossing lies between lag E - 1 and lag E::
     q    = min( 63, floor( 64 * (Te - lo) / (hi - lo) ) )
     time = ( SLOT_BASE + s * SLOT_PITCH + 64 * (E - 1) + q ) mod 2^32
 
-Here hi >= Te > lo, so the quotient is 1 to 64 before the clamp. When the
+Here hi >= Te > lo, so the quotient is 0 to 64 before the clamp. When the
 edge is clipped::
 
     time = ( SLOT_BASE + s * SLOT_PITCH + 64 * E ) mod 2^32
@@ -245,9 +284,12 @@ A pass that finds a responder scales the template for the next pass::
 a is the amplitude in units of 1/4,096. For a residual that equals
 alpha times the template at lag Lp, cI(Lp) is alpha times the template energy
 E_T = sum of TI^2 + TQ^2, so firmware sets RECIP = round(2^(AMP_SHIFT + 27) /
-E_T) and picks AMP_SHIFT so that RECIP lies below 65,536. For example a
-template with parts near 16,384 has E_T near 2^32, and AMP_SHIFT = 19 gives
-RECIP = 16,384.
+E_T) and picks the largest AMP_SHIFT for which RECIP lies below 65,536, so
+that RECIP keeps the most bits. For example a template with parts near 16,384
+has E_T near 2^32, and AMP_SHIFT = 19 gives RECIP = 16,384. Because a
+saturates at 32,767, about eight times the template, a template whose largest
+part is small leaves part of a strong responder in the residual. Firmware
+should keep the largest template part at 4,096 or more.
 
 In the next pass, each tap r[Lp + k] (k = 0 .. 7) is corrected as it is
 read::
@@ -255,8 +297,10 @@ read::
     rI = sat16( rI - dI[k] )
     rQ = sat16( rQ - dQ[k] )
 
-and the corrected value is written back and correlated. Taps 128 to 137 of
-slot 15 are zeros and are not corrected. Saturation keeps a tap of -30,000
+and the corrected value is written back and correlated, three cycles after
+its read. The next slot's first pass reads the same taps as its taps 0 to 6
+at least ten reads later, so it always sees the corrected values. Taps 128 to
+137 of slot 15 are zeros and are not corrected. Saturation keeps a tap of -30,000
 corrected by +5,000 at -32,768 instead of wrapping to a large positive value.
 
 Records
