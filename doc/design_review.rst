@@ -5,10 +5,13 @@ Before design work, the plan was reviewed by reading it against the
 requirements alone and working concrete cases through it step by step: area and
 pin counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. A second reading of
-the plan added the cases S1 to S5. Each row below gives a fault shown by a
-failing case, and the plan was changed where the "fix" column says so. The last
-column names the test or run that covers the row. Where that test does not
-exist yet, the README lists the row as open.
+the plan added the cases S1 to S5, and the reset-domain crossing check S6 and
+S7. The change of release 1.1 (the zone floor at the slot boundary) was reviewed
+the same way, on the requirements and the changed specification alone, and
+gave the rows E1 to E9. Each row below gives a fault shown by a failing case,
+and the plan was changed where the "fix" column says so. The last column names
+the test or run that covers the row. Where that test does not exist yet, the
+README lists the row as open.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +229,82 @@ exist yet, the README lists the row as open.
        and counts it once or lets it be taken whole, changing once along the
        sweep, and a reset after the last tap was taken drops it. The
        uncounted drop on the very edge is not simulated.
+   * - E1
+     - Two tags at lags 0 and 2 of slot s+1, of 0.5 and 1.0 in opposite
+       phase, sum to a correlation that peaks at lag 127 of slot s (m(127)
+       220,096, m(128) 169,503, floor 105,884), so slot s records lag 127 and
+       its cancellation changes the tags' record.
+     - serious
+     - None in the design: the pair cannot be told from a responder at lag 127
+       in the correlation. The specification states that the guarantee is for
+       one tag.
+     - ``tests/test_boundary_limits.py``: the pair gives the zone record, and
+       either tag alone gives none.
+   * - E2
+     - The floor of a quarter protects only templates whose sidelobes stay
+       below it. Two spikes three taps apart (a sidelobe of 50%) still give
+       records in the zone.
+     - serious
+     - The specification requires a template whose largest candidate
+       sidelobe is under 22% of its main lobe, and the model computes it
+       (``sidelobe_ratio``).
+     - ``tests/test_boundary_limits.py``: every bench template has 14.3%, and
+       the two-spike template gives a zone record.
+   * - E3
+     - A first path of 0.2 at lag 122 before a path of 1.0 at lag 130 of the
+       same tag is lost from slot s and reported at lag 2 of slot s+1.
+     - serious
+     - None in the design: it is what the floor gives up. The specification
+       states it beside the table of given-up amplitudes.
+     - ``tests/test_boundary_limits.py``: 1.0 records lag 122, 1.1 records
+       nothing in the zone and lag 2 in slot s+1.
+   * - E4
+     - Lag 119 is computed in the group of lags 116 to 119, so the claim that
+       the zone starts on a group boundary reads as false, and the
+       precursor of a tag at lag 1 or 2 lies inside the zone, not outside.
+     - minor
+     - The specification says that a lag is judged in the compare-select of
+       the group after it, so lag 119 is judged with the group at 120, and
+       gives the precursor's lags per tag position.
+     - Bench run ``review``: zone responders at lags 119 and 120.
+   * - E5
+     - The text under the table of given-up amplitudes named the wrong
+       column for the sidelobe position and the rise of the main lobe.
+     - minor
+     - The text was corrected against the table.
+     - ``model/boundary_figures.py`` prints the table.
+   * - E6
+     - The edge quotient can be 0 (EDGE_FRAC 32, m(48) 56,354, Te 56,464,
+       m(49) 310,676), not 1 to 64 as stated.
+     - minor
+     - The specification says 0 to 64. The RTL and model already computed the
+       floor division.
+     - The bench compares every record's time with the model.
+   * - E7
+     - With a small template (largest part 2,000), a strongly clipped
+       responder saturates a and leaves half its pulse, which gives false
+       records (this predates release 1.1).
+     - minor
+     - The specification asks firmware to keep the largest template part at
+       4,096 or more and to pick the largest AMP_SHIFT.
+     - None: a firmware rule, not a behaviour of the block.
+   * - E8
+     - A slot whose passes all decide late (three responders at lags 119, 123
+       and 127 of amplitude 0.3) took 1,104 cycles with the first RTL of
+       release 1.1, over the 1,100 of the cycle budget.
+     - serious
+     - A pass whose best candidate is in the zone decides in the cycle
+       after the last group's absolute values, which give the floor, without a
+       separate check cycle, so a late pass costs six cycles. Slot 15, whose
+       floor is always zero, judges its zone lags at once, as release 1.0 did.
+       The release of the set is unchanged.
+     - Bench run ``review``: round 3, slot 14, with three late passes, takes
+       1,095 cycles (run 018).
+   * - E9
+     - The specification did not say whether the next slot's first pass can
+       read a tap that the slot's last pass is still writing back.
+     - minor
+     - The specification states that a corrected tap is written three cycles
+       after its read and read again at least ten reads later.
+     - Bench runs ``review`` and ``backpressure``: responders at lag 127 and
+       lags 124 to 127 cancelled into the next slot.

@@ -11,6 +11,14 @@ interface*, and the behaviour in *beas-rre specification*.
 Views
 -----
 
+Release 1.1 is release 1.0's layout with functional ECO 1 applied.
+``make handoff-eco1`` builds its views into ``build/eco1/handoff/``, and
+``make handoff-eco1-commit`` copies its LEF and Liberty files into
+``views/eco1/``. The views of release 1.0 stay in ``views/``. The two
+releases have the same outline, pins and power feed, so their LEF abstracts
+differ only in the obstruction shapes, and the rest of this page holds for
+both.
+
 ``make handoff`` builds every view of the final layout into
 ``build/beas_rre/handoff/``, and ``make handoff-commit`` copies the LEF and
 the three Liberty files into ``views/``, where they are committed. The GDS,
@@ -251,16 +259,31 @@ them to the SDC's 1.5 ns, and the flow drives every SRAM input within
 the slow corner). Those slews lie beyond the 0.04 ns end of the macro's
 tables, so the figures at the macro pins are estimates too.
 
-Known functional issue
-----------------------
+Slot boundary
+-------------
 
-Review row S2 stays open in release 1.0. The pulse template's sidelobe three
-lags out of the main lobe is a local maximum at about 14% of the peak. When
-DETECT_THR lies below that sidelobe, a strong tag at lag 0 to 2 of slot s+1
-can give an extra record at lag 125 to 127 of slot s (the specification's
-review case, round 1, slot 12). Its cancellation reaches into the first taps
-of slot s+1, which the engine corrects with slot s, so the tag's own record
-may be affected as well. Software should set DETECT_THR above 14% of the
-strongest expected peak, or treat a record at lag 125 to 127 as suspect when
-the next slot holds a much stronger record at lag 0 to 2. A fix is planned
-as a functional ECO after release 1.0.
+Release 1.0 could report an extra record at lag 125 to 127 of a slot when a
+strong tag sat at lag 0 to 2 of the next slot and DETECT_THR lay below the
+template's sidelobe, and the cancellation of that record could change the
+tag's own record (review row S2). Release 1.1 removes it with the zone floor
+of *beas-rre specification*, section *Slot boundary*, and software needs no
+work-around for it.
+
+The rule has limits that software may see:
+
+* A responder at lags 119 to 127 is not reported when a stronger response at
+  lags 0 to 2 of the next slot is over about four times as strong. This
+  includes a first path in the zone whose later, stronger path lies there.
+  The stronger response is reported in the next slot.
+* Two tags at lags 0 to 2 of the next slot whose correlations interfere can
+  still give a record in the zone, like a responder at that lag.
+* The floor holds only for templates whose sidelobes stay under 22% of the
+  main lobe. The reference model computes the figure for a template
+  (``rre_model.sidelobe_ratio``). The bench's raised-cosine template has
+  14.3%.
+* After a strong responder at lag 121 to 127 is cancelled, its residual beyond
+  the template raises the floor for the slot's later passes, so a much weaker
+  zone responder in the same slot can go unreported.
+
+Firmware should keep the largest template part at 4,096 or more and choose
+the largest AMP_SHIFT for which RECIP stays below 65,536.

@@ -371,14 +371,21 @@ takes one.
 The boundary zone costs nothing with four lanes, whose last group (lags 128
 to 131) already held lags 129 and 130 in release 1.0. With three or five
 lanes it adds one group, eight cycles a pass. The two extra taps of the next
-slot are read while the lanes work on earlier groups. The zone does move some
-decisions later. A pass reports its result after the group that holds lag
-127, and that report is final only when no lag of the zone is above the best
-lag before it, since the zone floor is known only after the last group. The
-other passes decide one zone check cycle after the last group, nine cycles
-later, as a pass with a candidate at lag 127 did in release 1.0. In the
-workload, whose responders lie at lags 3 to 118, this happens only when noise
-is the best candidate of a pass.
+slot are read while the lanes work on earlier groups.
+
+The zone does move some decisions later. A pass reports its result after the
+group that holds lag 127, and that report is final unless a zone lag is above
+the best of lags 0 to 118, or lag 127 is still eligible and above the best
+lag so far. Otherwise the pass decides late, in the cycle after the last
+group's absolute values are known, since only they give the zone floor. The
+next pass's first lane operation then comes 14 cycles after the last group's
+last one instead of 8, so each late pass costs six cycles. A pass whose
+result already clears DETECT_THR before the zone starts the next pass early,
+as in release 1.0, and restarts it if a zone lag wins. Slot 15 reads zeros
+past lag 127, so its zone floor is zero, its zone lags compete with the others
+at once, and only lag 127 can make it late, as in release 1.0. In the bench's
+review run, round 3, slot 14 is built so that three passes decide late, and
+takes 1,095 cycles, the longest slot of the bench (run 018).
 
 Clocks and resets
 -----------------
