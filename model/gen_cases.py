@@ -1286,6 +1286,30 @@ BOUNDARY_ROUND_1 = (boundary_plan([(0, 1.6)] + BOUNDARY_TAGS[15:], [200, 250, 30
                     + pair_entries(4, BOUNDARY_PAIRS))
 
 
+def check_floor_bit(lag, bit):
+    """Pass 1 finds lag, whose m clears the zone floor only with the given bit of m."""
+    def check(slot, config):
+        result = slot.pass_results[0]
+        magnitudes = result.magnitudes
+        floor = max(magnitudes[far] for far in model.FAR_LAGS) >> model.FAR_SHIFT
+        peak = magnitudes[lag]
+        require(result.peak_lag == lag, f"pass 1 peaks at lag {result.peak_lag}")
+        require(peak >> bit & 1, f"m({lag}) {peak} has bit {bit} clear")
+        require(peak > floor >= peak - (1 << bit),
+                f"m({lag}) {peak} against the floor {floor} does not hang on bit {bit}")
+    return check
+
+
+# A zone responder that clears the floor only by bit 17 of its magnitude.
+BOUNDARY_ROUND_2 = [
+    ReviewSlot(0, [R(124, 0.45, 0)],
+               "A responder at lag 124, 0.45 times slot 1's tag at lag 1, whose m clears "
+               "the floor by less than bit 17 of m is worth",
+               check_all(check_records([124]), check_floor_bit(124, 17)), "E8"),
+    ReviewSlot(1, [tag(1, 1.0, 140)], tag_text(1, 1.0, 140), check_tag(1)),
+]
+
+
 def boundary_case():
     rng = random.Random(909)
     setting = boundary_setting()
@@ -1293,7 +1317,7 @@ def boundary_case():
     words = []
     notes = []
     precursors = 0
-    for number, plan in enumerate((BOUNDARY_ROUND_0, BOUNDARY_ROUND_1)):
+    for number, plan in enumerate((BOUNDARY_ROUND_0, BOUNDARY_ROUND_1, BOUNDARY_ROUND_2)):
         cir = review_round(rng, plan, config, range(model.SLOTS), model.RELEASE_1_1)
         earlier = records_of(cir, config, model.RELEASE_1_0)
         require(earlier != records_of(cir, config, model.RELEASE_1_1),
@@ -1308,15 +1332,16 @@ def boundary_case():
         words += round_words(cir)
         notes += [entry.note(number) for entry in plan]
     require(precursors > 0, "no record of a tag's precursor")
-    summary = ("Two rounds without noise under a DETECT_THR of 1,000, which the review run "
+    summary = ("Three rounds without noise under a DETECT_THR of 1,000, which the review run "
                "takes after a rst_core_n pulse. From slot 1 of round 0 to slot 3 of round 1 "
                "every slot starts with a tag at lag 0, 1 or 2, at 0.15, 0.5, 1.0, 1.6 or 2.2 "
                "times the template or at full scale. In the slot before each tag, the tag's "
                "sidelobe gives no record and the tag's taps are left as they are, and "
                f"{precursors} records come from the precursor of a tag. The rest of round 1 "
                "pairs a responder near the end of a slot with a tag of amplitude 1 in the "
-               "next, kept or given up as the table of the slot boundary says. Release 1.0 "
-               "gives other records in every round.")
+               "next, kept or given up as the table of the slot boundary says. Round 2 "
+               "holds one such pair whose responder clears the floor by less than bit 17 "
+               "of its magnitude. Release 1.0 gives other records in every round.")
     return Case("boundary", summary, setting.writes(), words, [config], notes=notes)
 
 
