@@ -278,6 +278,24 @@ def find_peak(magnitudes, found_lags, guard, release=RELEASE_1_0):
     return peak_lag, peak
 
 
+def sidelobe_ratio(template):
+    """The template's largest sidelobe that is a candidate, against its main lobe.
+
+    The template is correlated with itself, and every local maximum of m at
+    offsets -1 to -7 from the main lobe counts. The zone floor of release 1.1
+    needs this below 0.22.
+    """
+    pad = [(0, 0)] * TEMPLATE_TAPS
+    taps = pad + list(template) + pad + [(0, 0)]
+    magnitudes = [magnitude(*correlate(template, taps, lag)) for lag in range(2 * TEMPLATE_TAPS + 1)]
+    main = magnitudes[TEMPLATE_TAPS]
+    if main == 0:
+        raise ValueError("the template is zero")
+    sidelobes = [magnitudes[lag] for lag in range(1, TEMPLATE_TAPS)
+                 if magnitudes[lag] > magnitudes[lag + 1]]
+    return max(sidelobes, default=0) / main
+
+
 def edge_time(magnitudes, peak_lag, peak, config, slot):
     threshold = min(peak, max(config.noise_thr, (peak * config.edge_frac) >> 8))
     slot_start = config.slot_base + slot * config.slot_pitch
