@@ -49,7 +49,7 @@ LAYER_RC := $(FLOW_DIR)/layer_rc.tcl
 export TOP FLOW_DIR STAGE_DIR CELL_LIB TECH_LEF CELL_LEF DONT_USE_FILE TRACKS_FILE SRAM_LIB SRAM_LEF FUNC_SDC
 export CELL_LIB_TYPICAL CELL_LIB_FAST RC_RULES_MAX RC_RULES_NOM RC_RULES_MIN LAYER_RC
 
-.PHONY: all ci ci-bench ci-model ci-early synth synth-units floorplan place cts grt route finish eco congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all ci ci-bench ci-eco1-bench ci-model ci-early synth synth-units floorplan place cts grt route finish eco congestion picture ci-flow equiv equiv-place check-floorplan check-floorplan-fails clean-flow FORCE
 all: place
 .PHONY: gds gds-fails views clock-report clock-report-fails hold-buffers hold-buffers-fails utilization \
 	utilization-fails picture-route picture-congestion eco-check eco-fails layer-rc-fails checks-fail equiv-final signoff
@@ -294,9 +294,11 @@ $(CLOCK_DIR)/tree.txt: $(STAGE_DIR)/4_cts.odb scripts/clock_report.tcl $(LAYER_R
 	$(call CLOCK_REPORT,$<,$@.tmp) || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+CLOCK_DB ?= $(STAGE_DIR)/6_final.odb
+
 $(CLOCK_DIR)/final.txt: views scripts/clock_report.tcl
 	mkdir -p $(CLOCK_DIR)
-	REPORT_SPEF_STEM=$(VIEW_SPEF_STEM) $(call CLOCK_REPORT,$(STAGE_DIR)/6_final.odb,$@.tmp) || { cat $@.tmp; exit 1; }
+	REPORT_SPEF_STEM=$(VIEW_SPEF_STEM) $(call CLOCK_REPORT,$(CLOCK_DB),$@.tmp) || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 clock-report: $(CLOCK_DIR)/tree.txt $(CLOCK_DIR)/final.txt
@@ -394,9 +396,12 @@ clock-pair-fails: views
 # utilization of each stage against the floorplan's start
 UTILIZATION = python3 scripts/utilization.py --settings flow/settings.tcl
 
-utilization: $(STAGE_DIR)/6_final.odb
+UTILIZATION_DB ?= $(STAGE_DIR)/6_final.odb
+UTILIZATION_REPORT ?= $(FLOW_DIR)/reports/utilization.txt
+
+utilization: $(UTILIZATION_DB)
 	$(UTILIZATION) --lef $(CELL_LEF) $(SRAM_LEF) --def place=$(STAGE_DIR)/3_place.def cts=$(STAGE_DIR)/4_cts.def \
-	    route=$(STAGE_DIR)/5_2_route.def final=$(STAGE_DIR)/6_final.def | tee $(FLOW_DIR)/reports/utilization.txt
+	    route=$(STAGE_DIR)/5_2_route.def final=$(basename $(UTILIZATION_DB)).def | tee $(UTILIZATION_REPORT)
 
 # without the SRAM's LEF the macros have no size, and the report stops
 utilization-fails: $(STAGE_DIR)/3_place.odb
@@ -492,13 +497,18 @@ check-floorplan-fails: $(STAGE_DIR)/3_place.odb
 # CI: the bench, its mutants and coverage, the model's own test, the flow through placement with its checks,
 # equivalence of the placed netlist and the early sign-off run on the placed layout
 SIGNOFF_CONFIG := signoff/beas_rre.toml
-ci: ci-bench ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
+ci: ci-bench ci-eco1-bench ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench -j 8
 
+# the ECO's bench, mutants and coverage on the patched sources
+ECO1_SIGNOFF_CONFIG := signoff/beas_rre_eco1.toml
+ci-eco1-bench: eco1-sources
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco1-bench -j 8
+
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_boundary_limits.py
 
 ci-early: $(STAGE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_place.def --out build/signoff/ci-early
@@ -521,9 +531,13 @@ equiv-place: $(STAGE_DIR)/3_place.odb
 	EQUIV_DIR=$(FLOW_DIR)/equiv EQUIV_NETLIST=$(STAGE_DIR)/3_place.v EQUIV_TOP=$(TOP) EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIB)" \
 	EQUIV_RTL="$(RTL_FILES)" EQUIV_SCAN=1 $(EQUIV)
 
-equiv-final: $(STAGE_DIR)/6_final.odb
-	EQUIV_DIR=$(FLOW_DIR)/equiv_final EQUIV_NETLIST=$(STAGE_DIR)/6_final.v EQUIV_TOP=$(TOP) \
-	EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIB)" EQUIV_RTL="$(RTL_FILES)" EQUIV_SCAN=1 $(EQUIV)
+EQUIV_FINAL_DB ?= $(STAGE_DIR)/6_final.odb
+EQUIV_FINAL_DIR ?= $(FLOW_DIR)/equiv_final
+EQUIV_FINAL_RTL ?= $(RTL_FILES)
+
+equiv-final: $(EQUIV_FINAL_DB)
+	EQUIV_DIR=$(EQUIV_FINAL_DIR) EQUIV_NETLIST=$(basename $(EQUIV_FINAL_DB)).v EQUIV_TOP=$(TOP) \
+	EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIB)" EQUIV_RTL="$(EQUIV_FINAL_RTL)" EQUIV_SCAN=1 $(EQUIV)
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAGE_DIR)
@@ -585,8 +599,10 @@ RESET_CROSSINGS = python3 scripts/reset_crossings.py check --liberty $(CELL_LIB)
 reset-crossings: $(STAGE_DIR)/1_synth.v $(SRAM_LIB)
 	$(RESET_CROSSINGS) --netlist $< --report $(RESET_CROSSINGS_DIR)/synth.txt
 
-reset-crossings-final: $(STAGE_DIR)/6_final.odb $(SRAM_LIB)
-	$(RESET_CROSSINGS) --netlist $(STAGE_DIR)/6_final.v --report $(RESET_CROSSINGS_DIR)/final.txt
+RESET_CROSSINGS_DB ?= $(STAGE_DIR)/6_final.odb
+
+reset-crossings-final: $(RESET_CROSSINGS_DB) $(SRAM_LIB)
+	$(RESET_CROSSINGS) --netlist $(basename $(RESET_CROSSINGS_DB)).v --report $(RESET_CROSSINGS_DIR)/final.txt
 
 reset-crossings-fails: $(STAGE_DIR)/1_synth.v $(SRAM_LIB)
 	python3 scripts/reset_crossings.py break --netlist $< --register u_ingest.ev_drop \
@@ -594,3 +610,51 @@ reset-crossings-fails: $(STAGE_DIR)/1_synth.v $(SRAM_LIB)
 	! $(RESET_CROSSINGS) --netlist $(RESET_CROSSINGS_DIR)/broken/netlist.v \
 	    --report $(RESET_CROSSINGS_DIR)/broken/report.txt > /dev/null
 	grep '^UNTABLED rst_core_n u_ingest\.ev_drop -> u_regs\.events\[\*\]' $(RESET_CROSSINGS_DIR)/broken/report.txt
+
+# Functional ECO 1 (release 1.1). The 1.0 sources stay as they are; make copies them into the
+# build folder and applies the patches of eco/ there. The ECO's layout stages are in flow/eco1.mk.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+ECO1_TB_FILES := $(wildcard tb/*.sv tb/*/*.sv)
+
+.PHONY: eco1-sources eco1-rtl eco1-tb
+eco1-sources: eco1-rtl eco1-tb
+eco1-rtl: $(ECO1_SRC)/rtl/applied
+eco1-tb: $(ECO1_SRC)/tb/applied
+
+$(ECO1_DIR)/rtl.sum: FORCE
+	@flow/stamp.sh $@ $(RTL_FILES) eco/rtl.patch
+
+$(ECO1_DIR)/tb.sum: FORCE
+	@flow/stamp.sh $@ $(ECO1_TB_FILES) eco/tb.patch
+
+$(ECO1_SRC)/rtl/applied: $(ECO1_DIR)/rtl.sum
+	rm -rf $(ECO1_SRC)/rtl
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < eco/rtl.patch
+	touch $@
+
+$(ECO1_SRC)/tb/applied: $(ECO1_DIR)/tb.sum
+	rm -rf $(ECO1_SRC)/tb
+	mkdir -p $(ECO1_SRC)
+	cp -r tb $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < eco/tb.patch
+	touch $@
+
+include flow/eco1.mk
+
+# hand-off views of release 1.1, built and committed as those of release 1.0
+.PHONY: handoff-eco1 handoff-eco1-commit
+handoff-eco1: eco1-views
+
+handoff-eco1-commit: eco1-views
+	$(MAKE) --no-print-directory handoff-commit COMMITTED_VIEWS=views/eco1 $(ECO1_REPORT_VARS)
+
+# picture of the ECO's final layout with the cells that the ECO added marked
+.PHONY: picture-eco1
+picture-eco1: $(ECO1_DIR)/beas_rre_eco1.png
+$(ECO1_DIR)/beas_rre_eco1.png: $(ECO1_DIR)/6_final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(STAGE_DIR)/6_final.def --final $(ECO1_DIR)/6_final.def \
+	    --lef $(SRAM_LEF) --out $@

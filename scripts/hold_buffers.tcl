@@ -8,7 +8,7 @@ if {[info exists ::env(REPORT_LIMIT_PCT)]} {
 }
 set report_corners {slow typical fast}
 # names that timing repair and the ECO stage give the buffers they add for hold
-set hold_patterns {hold[0-9]* eco_hold_[0-9]*}
+set hold_patterns {hold[0-9]* eco_hold_[0-9]* eco1_hold_[0-9]*}
 set physical_patterns {*__fill_* *__decap_* *__tapvpwrvgnd_*}
 
 proc matches {name patterns} {
