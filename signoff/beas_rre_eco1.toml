@@ -15,3 +15,36 @@ built = "build/eco1/handoff/beas_rre.lef"
 [[rebuilt]]
 committed = "views/eco1/beas_rre_*.lib"
 built = "build/eco1/handoff/beas_rre_*.lib"
+
+# The released layout, rebuilt by make from 1.0's committed files, is the ECO's start.
+[frozen]
+start = "build/beas_rre/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+# the 489 new flops of the zone registers and the buffers of the new leaves that clock them
+except = ["eco1_clkbuf_*", "u_peak.zone_*", "u_peak.clear_before*", "u_peak.zone_before*"]
+reason = "a functional ECO on the signed-off layout: the block's boundary and its clock tree stay as released. Placement is not kept because the patch removes the dead gates of the old cones, and the ECO stage holds every other cell LOCKED; the goals below bound the cells moved and removed"
+
+# Bounds on what the layout may change, set from the patch before its layout: 5,814 cells
+# (5,303 cone cells, 489 flops, 22 clock buffers), 1,967 dead gates and 8,839 nets to route
+# again. Repair, antenna diodes and the cells moved off the clock wiring may add up to 30% to
+# the cells; resizing is held to 5% of them, and the stage moves no released cell but those that
+# resizing or legalizing shifts.
+[[goal]]
+figure = "cells_added"
+max = 7560
+
+[[goal]]
+figure = "cells_removed"
+max = 1967
+
+[[goal]]
+figure = "cells_resized"
+max = 290
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8839
