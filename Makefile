@@ -473,15 +473,18 @@ checks-fail: gds-fails clock-report-fails clock-pair-fails hold-buffers-fails sr
 
 # Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports,
 # the final netlist's equivalence and the simulations of scan shift and four-state start-up, then
-# the sign-off run itself
+# the sign-off run itself, first of release 1.0 and then of the ECO of release 1.1 on its layout
 OWN_CHECKS := clock-report clock-pair hold-buffers sram-pins utilization equiv-final scan-shift xcheck reset-crossings-final
 
-# The sign-off run stands on a line of its own, without $(MAKE), so that make -n only prints it.
+# The sign-off runs stand on lines of their own, without $(MAKE), so that make -n only prints them.
 signoff: $(STAGE_DIR)/6_final.gds handoff
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS); echo $$? > $(FLOW_DIR)/own_checks.status
 	signoff run signoff/beas_rre.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/signoff.status
-	@echo "own checks exit $$(cat $(FLOW_DIR)/own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/signoff.status)"
-	@test "$$(cat $(FLOW_DIR)/own_checks.status)$$(cat $(FLOW_DIR)/signoff.status)" = 00
+	$(MAKE) -k --no-print-directory eco1; echo $$? > $(FLOW_DIR)/eco1_own_checks.status
+	signoff run signoff/beas_rre_eco1.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/eco1_signoff.status
+	@echo "release 1.0: own checks exit $$(cat $(FLOW_DIR)/own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/signoff.status)"
+	@echo "release 1.1: own checks exit $$(cat $(FLOW_DIR)/eco1_own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/eco1_signoff.status)"
+	@test "$$(cat $(FLOW_DIR)/own_checks.status)$$(cat $(FLOW_DIR)/signoff.status)$$(cat $(FLOW_DIR)/eco1_own_checks.status)$$(cat $(FLOW_DIR)/eco1_signoff.status)" = 0000
 
 # floorplan targets on the placed design, and a turned macro and a grown die that the check must refuse
 check-floorplan: $(STAGE_DIR)/3_place.odb

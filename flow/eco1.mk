@@ -7,17 +7,35 @@ ECO1_REPORTS := $(ECO1_DIR)/reports
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_DIR)/1_synth.v
 
-# synthesis, with the settings of release 1.0
-$(ECO1_DIR)/synth.sum: FORCE $(ECO1_SRC)/rtl/applied $(VIEWS)
-	@flow/stamp.sh $@ $(ECO1_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(VIEWS) $(CELL_LIB) -- $(ECO1_RTL_FILES)
+# Release 1.0's synthesis is run again for the record of how it built each operator. Its netlist
+# must be the released one, or the record would describe another build.
+ECO1_RELEASED := $(ECO1_DIR)/released
+ECO1_CHOICES := $(ECO1_RELEASED)/choices.txt
+ECO1_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_CELL_LIB=$(CELL_LIB) SYNTH_MACRO_LIB=$(SRAM_LIB) \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEF=$(SRAM_LEF) \
+	SYNTH_DONT_USE_FILE=$(DONT_USE_FILE)
+
+$(ECO1_RELEASED)/choices.sum: FORCE $(VIEWS)
+	@flow/stamp.sh $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(ECO1_CHOICES_SCRIPT) $(SDC_FILES) $(VIEWS) $(CELL_LIB) -- $(RTL_FILES)
+
+$(ECO1_CHOICES): $(ECO1_RELEASED)/choices.sum $(STAGE_DIR)/1_synth.v
+	mkdir -p $(ECO1_RELEASED)/synth
+	$(ECO1_SYNTH_ENV) SYNTH_RTL="$(RTL_FILES)" SYNTH_NETLIST=$(ECO1_RELEASED)/1_synth.v \
+	SYNTH_REFERENCE=$(ECO1_RELEASED)/reference.v SYNTH_STAGES_DIR=$(ECO1_RELEASED)/stages \
+	SYNTH_REPORT_DIR=$(ECO1_RELEASED)/synth SYNTH_CHOICES=$@.tmp \
+	$(ECO1_CHOICES_SYNTH) > $(ECO1_RELEASED)/synth.log 2>&1 || { tail -30 $(ECO1_RELEASED)/synth.log; exit 1; }
+	cmp $(ECO1_RELEASED)/1_synth.v $(STAGE_DIR)/1_synth.v
+	mv $@.tmp $@
+
+# synthesis of the patched RTL, with release 1.0's settings and operator choices
+$(ECO1_DIR)/synth.sum: FORCE $(ECO1_SRC)/rtl/applied $(VIEWS) $(ECO1_CHOICES)
+	@flow/stamp.sh $@ $(ECO1_RTL_FILES) $(SYNTH_SCRIPT) $(ECO1_SYNTH_SCRIPT) $(ECO1_CHOICES) $(SDC_FILES) $(VIEWS) $(CELL_LIB) -- $(ECO1_RTL_FILES)
 
 $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/synth.sum
 	rm -f $(ECO1_DIR)/synth.record.json
 	mkdir -p $(ECO1_DIR)/synth
-	SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO1_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
-	SYNTH_CELL_LIB=$(CELL_LIB) SYNTH_MACRO_LIB=$(SRAM_LIB) \
-	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEF=$(SRAM_LEF) \
-	SYNTH_DONT_USE_FILE=$(DONT_USE_FILE) SYNTH_NETLIST=$@ \
+	$(ECO1_SYNTH_ENV) SYNTH_RTL="$(ECO1_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_LIKE=$(ECO1_CHOICES) \
 	SYNTH_REFERENCE=$(ECO1_DIR)/equiv/in/reference.v SYNTH_STAGES_DIR=$(ECO1_DIR)/equiv/in/stages \
 	SYNTH_REPORT_DIR=$(ECO1_DIR)/synth \
 	$(ECO1_SYNTH) > $(ECO1_DIR)/synth.log 2>&1 || { tail -30 $(ECO1_DIR)/synth.log; exit 1; }

@@ -1097,5 +1097,45 @@ puts $file [join [list \
     {*}$chain_lines] "\n"]
 close $file
 
+# The layout keeps a bracket in a cell's or net's own name escaped, as the released cells have it
+# from the netlist; the patch names its cells and nets without the escape. Left so, DEF reads
+# such a name as a bus bit, and extraction and the netlist then name the cell apart.
+proc layout_name {name} {
+    if {[string first "\\" $name] >= 0} {
+        return $name
+    }
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+set renamed 0
+foreach inst $created {
+    set name [$inst getName]
+    if {[layout_name $name] ne $name} {
+        if {![$inst rename [layout_name $name]]} {
+            utl::error FLW 239 "can't rename the cell $name"
+        }
+        incr renamed
+    }
+}
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [layout_name [$net getName]] ne [$net getName]} {
+        if {![$net rename [layout_name [$net getName]]]} {
+            utl::error FLW 240 "can't rename the net $name"
+        }
+        incr renamed
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {[^\\][\[\]]} [$inst getName]]} {
+        utl::error FLW 241 "the cell [$inst getName] keeps an unescaped bracket"
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {[^\\][\[\]]} [$net getName]] && ![llength [$net getBTerms]]} {
+        utl::error FLW 242 "the net [$net getName] keeps an unescaped bracket"
+    }
+}
+utl::info FLW 243 "$renamed cell and net names of the patch take the layout's escaped form"
+
 write_verilog $::env(FLOW_OUT).v
 save_stage
