@@ -55,14 +55,14 @@ diff -ruN a/tb/tb_beas_rre.sv b/tb/tb_beas_rre.sv
      check_register_file("at the end");
    endtask
  
-+  // The boundary case runs on its own configuration after the review rounds. rst_core_n in
-+  // between restarts the round numbers and the core counters, so it is checked as a case of its own.
-+  task automatic run_boundary_step();
++  // The boundary cases run on their own configurations after the review rounds. rst_core_n before
++  // each restarts the round numbers and the core counters, so each is checked as a case of its own.
++  task automatic run_boundary_step(input string name, input string step);
 +    pulse_core_reset();
 +    record_index = 0;
-+    load_case("boundary");
++    load_case(name);
 +    run_case();
-+    report_figures(1'b0, "Boundary step");
++    report_figures(1'b0, step);
 +  endtask
 +
    // configuration run
@@ -120,12 +120,13 @@ diff -ruN a/tb/tb_beas_rre.sv b/tb/tb_beas_rre.sv
      end
      first_taken = 1000;
      late_drops = 0;
-@@ -2762,6 +2782,9 @@
+@@ -2762,6 +2782,10 @@
          if (test_name == "rst_core") begin
            test_core_reset_on_event();
          end
 +        if (test_name == "review") begin
-+          run_boundary_step();
++          run_boundary_step("boundary", "Boundary step");
++          run_boundary_step("zone_full_scale", "Full-scale zone step");
 +        end
        end
        default: fail($sformatf("no run is named %s", test_name));

@@ -1345,6 +1345,193 @@ def boundary_case():
     return Case("boundary", summary, setting.writes(), words, [config], notes=notes)
 
 
+# zone floor at full scale
+
+def zone_full_scale_setting():
+    # The template at 45 degrees, so that both parts of its largest taps are full scale, and
+    # DETECT_THR above the sidelobe three lags before each zone responder, so that a responder
+    # given up leaves no record.
+    return replace(full_scale_setting(), pulse=pulse_for_part(32767, 45), detect_thr=80000)
+
+
+# The peak unit tests m(F) < 4Z for each far lag F and the zone peak Z as two sums, |cI| + |cQ|/2
+# and |cQ| + |cI|/2, each against 4Z in units of 2^11. Bit 19 of 4Z is bit 17 of Z. The carry row
+# of a sum meets that bit twice, once with bit 30 of the whole part and once with bit 30 of the
+# halved one, which is bit 31 of the other part. Read wrong in one of them, where that operand's
+# bit is set and the other's clear, it moves the sum by exactly 2^20: up when bit 17 of Z is set,
+# so that a sum up to 2^20 below 4Z fails, and down when it is clear, so that a sum up to 2^20
+# at or above 4Z passes.
+@dataclass
+class FloorSum:
+    far: int
+    part: str
+    whole: int
+    half: int
+
+    @property
+    def high(self):
+        return (self.whole + self.half) >> 11
+
+    def meets_bound_bit(self, term):
+        own, other = (self.whole, self.half) if term == "whole" else (self.half, self.whole)
+        return bool(own >> 30 & 1) and not other >> 30 & 1
+
+
+def other_part(part):
+    return "Q" if part == "I" else "I"
+
+
+def term_text(far, part, term):
+    other = other_part(part)
+    bit = f"bit 30 of |c{part}({far})|" if term == "whole" else f"bit 31 of |c{other}({far})|"
+    return f"{bit} in |c{part}| + |c{other}|/2"
+
+
+def zone_floor_sums(cir, config, slot, release=model.RELEASE_1_1):
+    """Pass 1's best zone lag and its m, and the sums that test it against the far lags."""
+    residual = list(cir)
+    for number in range(slot):
+        model.process_slot(residual, number, config, 0, release)
+    first = slot * model.SLOT_TAPS
+    read = model.pass_taps(release)
+    taps = residual[first:first + read]
+    taps += [(0, 0)] * (read - len(taps))
+    sums = [model.correlate(config.template, taps, lag) for lag in range(model.pass_lags(release))]
+    magnitudes = [model.magnitude(ci, cq) for ci, cq in sums]
+    _, (lag, peak), _ = split_at_zone(magnitudes, [], config.guard)
+    floor_sums = []
+    for far in model.FAR_LAGS:
+        absolute_i, absolute_q = abs(sums[far][0]), abs(sums[far][1])
+        floor_sums += [FloorSum(far, "I", absolute_i, absolute_q >> 1),
+                       FloorSum(far, "Q", absolute_q, absolute_i >> 1)]
+    return lag, peak, floor_sums
+
+
+def bound_bit_terms(peak, floor_sums):
+    """The terms in which a wrong bit 19 of 4Z changes whether the zone lag clears the floor."""
+    bound = peak << model.FAR_SHIFT
+    step = 1 << 20 if bound >> 19 & 1 else -(1 << 20)
+    clear = all(each.high < bound for each in floor_sums)
+    terms = []
+    for index, each in enumerate(floor_sums):
+        for term in ("whole", "half"):
+            highs = [other.high for other in floor_sums]
+            highs[index] += step
+            if each.meets_bound_bit(term) and all(high < bound for high in highs) != clear:
+                terms.append((each.far, each.part, term))
+    return terms
+
+
+def check_bound_bit(kept, terms):
+    """Pass 1 keeps or gives up its zone lag, with m of the far lags within 1% of 4Z, and a
+    wrong bit 19 of 4Z in each of terms would change that. Z has bit 17 set where the lag is kept
+    and clear where it is given up."""
+    def check(view, slot):
+        lag, peak, floor_sums = zone_floor_sums(view.cir, view.config, slot, view.release)
+        bound = peak << model.FAR_SHIFT
+        seen = (f"zone lag {lag}, Z {peak}, sums "
+                f"{[(each.far, each.part, each.high) for each in floor_sums]}")
+
+        # Lag 127 waits for m(128) and is judged on its own, outside Z.
+        require(lag is not None and lag < model.SLOT_TAPS - 1, seen)
+        top = max(each.high for each in floor_sums)
+        require((top < bound) == kept and abs(top - bound) * 100 < bound,
+                f"m of the far lags against 4Z of {bound}: {seen}")
+        require(bool(peak >> 17 & 1) == kept, f"bit 17 of Z: {seen}")
+        missing = sorted(set(terms) - set(bound_bit_terms(peak, floor_sums)))
+        require(not missing, f"bit 19 of 4Z does not decide through {missing}: {seen}")
+    return check
+
+
+# Each round pairs a responder seven lags before the main lobe of a tag at lag 0, 1 or 2 of the
+# next slot with that tag. The main lobes of round 0 lie in cQ and those of round 1 in cI. Against
+# a tag of 1.9 the responder just clears the floor with bit 17 of Z set, and against one of 1.1
+# it just fails it with bit 17 clear.
+ZONE_FULL_SCALE_ROUNDS = [
+    # strong part, then tag lag, tag amplitude and phase, responder amplitude and phase, kept
+    ("Q", [(0, 1.9, 95, 0.453, 40, True),
+           (0, 1.1, 95, 0.272, 150, False),
+           (1, 1.9, 115, 0.464, 260, True),
+           (1, 1.1, 115, 0.285, 10, False),
+           (2, 1.9, 275, 0.473, 120, True),
+           (2, 1.1, 275, 0.262, 230, False)]),
+    ("I", [(0, 1.9, 25, 0.456, 340, True),
+           (0, 1.1, 25, 0.265, 90, False),
+           (1, 1.9, 185, 0.485, 200, True),
+           (1, 1.1, 185, 0.265, 310, False),
+           (2, 1.9, 205, 0.487, 60, True),
+           (2, 1.1, 205, 0.259, 170, False)]),
+]
+
+
+def zone_full_scale_plan(strong, pairs):
+    entries = []
+    for index, (tag_lag, tag_amplitude, tag_phase, amplitude, phase, kept) in enumerate(pairs):
+        slot = 2 * index
+        lag = 121 + tag_lag
+        far = model.FAR_LAGS[tag_lag]
+        text = (f"A responder at lag {lag}, {amplitude} times the template, phase {phase}, "
+                f"before slot {slot + 1}'s tag at lag {tag_lag}, which ")
+        if kept:
+            terms = [(far, strong, "whole"), (far, other_part(strong), "half")]
+            entries.append(ReviewSlot(
+                slot, [R(lag, amplitude, phase)], text + "just clears the floor and is kept",
+                check_all(check_records([lag]), check_zone_pass(0, "wait")),
+                across=check_bound_bit(True, terms)))
+        else:
+            terms = [(far, strong, "whole")]
+            entries.append(ReviewSlot(
+                slot, [R(lag, amplitude, phase)], text + "just fails the floor and is given up",
+                check_all(check_records([]), check_zone_pass(0, "alone")),
+                release_1_0=[lag, 125 + tag_lag], across=check_bound_bit(False, terms)))
+        entries.append(ReviewSlot(slot + 1, [tag(tag_lag, tag_amplitude, tag_phase)],
+                                  tag_text(tag_lag, tag_amplitude, tag_phase), check_tag(tag_lag)))
+    return entries
+
+
+def floor_figures(cir, config, slot):
+    _, peak, floor_sums = zone_floor_sums(cir, config, slot)
+    far = max(floor_sums, key=lambda each: each.high)
+    parts = {each.part: each.whole for each in floor_sums if each.far == far.far}
+    terms = [term_text(*term) for term in bound_bit_terms(peak, floor_sums)]
+    named = terms[0] if len(terms) < 2 else f"{', '.join(terms[:-1])} and {terms[-1]}"
+    return (f"Z is {peak:,} with bit 17 {'set' if peak >> 17 & 1 else 'clear'}, 4Z is "
+            f"{peak << model.FAR_SHIFT:,} and m({far.far}) is {far.high:,}, with |cI| of "
+            f"0x{parts['I']:08x} and |cQ| of 0x{parts['Q']:08x}. Bit 19 of 4Z decides through "
+            f"{named}.")
+
+
+def zone_full_scale_case():
+    setting = zone_full_scale_setting()
+    config = setting.config()
+    rng = random.Random(1010)
+    words = []
+    notes = []
+    for number, (strong, pairs) in enumerate(ZONE_FULL_SCALE_ROUNDS):
+        plan = zone_full_scale_plan(strong, pairs)
+        cir = review_round(rng, plan, config, range(model.SLOTS), model.RELEASE_1_1)
+        earlier = records_of(cir, config, model.RELEASE_1_0)
+        require(earlier != records_of(cir, config, model.RELEASE_1_1),
+                f"full-scale zone round {number} gives the same records under release 1.0")
+        for entry in plan:
+            note = entry.note(number)
+            if entry.slot % 2 == 0:
+                note += " " + floor_figures(cir, config, entry.slot)
+            notes.append(note)
+        words += round_words(cir)
+    summary = ("Two rounds without noise on a full-scale template at 45 degrees, with DETECT_THR "
+               "at 80,000, which the review run takes after the boundary case and a rst_core_n "
+               "pulse. In each round, slots 0 to 11 pair a responder at lag 121, 122 or 123 with a "
+               "tag at lag 0, 1 or 2 of the next slot, whose main lobe at lag 128, 129 or 130 lies "
+               "mostly in cQ in round 0 and in cI in round 1. Against a tag of 1.9 times the "
+               "template the responder's zone peak Z has bit 17 set and just clears the floor, and "
+               "against one of 1.1 Z has bit 17 clear and just fails it. The floor test compares "
+               "each far lag's |cI| + |cQ|/2 and |cQ| + |cI|/2 with 4Z, and in every pair a wrong "
+               "bit 19 of 4Z would change the decision through the terms named below. Release 1.0 "
+               "gives other records in both rounds.")
+    return Case("zone_full_scale", summary, setting.writes(), words, [config], notes=notes)
+
+
 WORKLOAD_SUMMARY = (
     "Three busy rounds back to back. Every slot holds three responders and about two "
     "in five a fourth, so every slot runs four passes and the third record carries "
@@ -1395,6 +1582,7 @@ def build_cases(release=model.RELEASE_1_0):
     cases.append(take_case(release))
     if release == model.RELEASE_1_1:
         cases.append(boundary_case())
+        cases.append(zone_full_scale_case())
     return cases
 
 
@@ -1482,8 +1670,8 @@ $readmemh, one value a line, after a first comment line.""",
 Generated by model/gen_cases.py --release 1.1, do not edit. Each folder holds
 one case for the testbench of release 1.1, written from the reference model of
 that release. Every file is read with $readmemh, one value a line, after a
-first comment line. The review run also runs the boundary case, after a
-rst_core_n pulse.""",
+first comment line. The review run also runs the boundary and zone_full_scale
+cases, each after a rst_core_n pulse.""",
 }
 
 INDEX_TEXT = """\

@@ -21,7 +21,7 @@ CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ["workload", "review", "framing", "rst_rx", "rst_core", "rst_cfg", "rst_fab",
               "fast", "backpressure", "config", "take"]
 ECO_CASES = ROOT / "eco" / "cases"
-ECO_CASE_NAMES = CASE_NAMES + ["boundary"]
+ECO_CASE_NAMES = CASE_NAMES + ["boundary", "zone_full_scale"]
 
 
 def make_config(template, guard=2, amp_shift=16, recip=26214, slot_base=0, slot_pitch=0x2000):
@@ -421,6 +421,44 @@ def test_zone_keeps_a_responder_alone():
                         assert packed(slot) == packed(earlier), case
 
 
+def test_zone_floor_at_its_quarter():
+    # Z with bit 17 set and clear, against m(128) one below 4Z and at 4Z
+    for zone in (475160, 271828):
+        for far, kept in ((4 * zone - 1, True), (4 * zone, False)):
+            magnitudes = [0] * model.FAR_LAGS.stop
+            magnitudes[121] = zone
+            magnitudes[128] = far
+            lag, peak = model.find_peak(magnitudes, [], 2, model.RELEASE_1_1)
+            assert (lag, peak) == ((121, zone) if kept else (None, 0)), (zone, far)
+
+
+def test_zone_floor_flips_at_full_scale():
+    # The pairs of the full-scale zone step, with the responder scaled by up to 1% either way.
+    # Z lies between 2^18 and 2^19, m of the tag's main lobe between 2^20 and 2^21 and within
+    # 2^20 of 4Z, and the responder is kept exactly while 4Z is above m of every lag 128 to 130.
+    config = gen_cases.zone_full_scale_setting().config()
+    for _, pairs in gen_cases.ZONE_FULL_SCALE_ROUNDS:
+        for tag_lag, tag_amplitude, tag_phase, amplitude, phase, kept in pairs:
+            lag = 121 + tag_lag
+            outcomes = set()
+            for step in range(-10, 11):
+                scaled = round(amplitude * (1 + step / 1000), 6)
+                layout = {0: [gen_cases.Responder(lag, scaled, phase)],
+                          1: [gen_cases.tag(tag_lag, tag_amplitude, tag_phase)]}
+                slot = model.process_slot(quiet_round(layout), 0, config, 0, model.RELEASE_1_1)
+                magnitudes = slot.pass_results[0].magnitudes
+                zone = magnitudes[lag]
+                far = max(magnitudes[each] for each in model.FAR_LAGS)
+                case = f"responder at {lag}, {scaled}, tag at {tag_lag}, {tag_amplitude}"
+                assert 2 ** 18 <= zone < 2 ** 19 and 2 ** 20 <= far < 2 ** 21, case
+                assert abs(far - 4 * zone) < 2 ** 20, case
+                assert slot.peak_lags == ([lag] if far < 4 * zone else []), case
+                outcomes.add(far < 4 * zone)
+                if step == 0:
+                    assert (far < 4 * zone) == kept, case
+            assert outcomes == {True, False}, (lag, tag_amplitude, tag_phase)
+
+
 def test_eco_cases_match_model():
     for name in ECO_CASE_NAMES:
         assert model.check_case(ECO_CASES / name, model.RELEASE_1_1) == [], name
@@ -441,7 +479,7 @@ def test_eco_cases_are_generated():
 
 def test_eco_checks_fail_under_release_1_0():
     # The cases and the plan of release 1.1 must not hold under release 1.0.
-    for name in ("review", "boundary"):
+    for name in ("review", "boundary", "zone_full_scale"):
         assert model.check_case(ECO_CASES / name, model.RELEASE_1_0) != [], name
     config = gen_cases.review_setting().config()
     for plan in (gen_cases.ECO_ROUND_1, gen_cases.ECO_ROUND_2, gen_cases.ECO_ROUND_3):
