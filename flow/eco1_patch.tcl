@@ -738,21 +738,23 @@ check_placement -verbose
 # tolerance under the flops' mean latency, where that adds no cell to the deepest path and the
 # flops below the net stay under the limit. A subtree that finds no such net hangs its parts
 # separately.
-proc bisect {names points limit} {
-    if {[llength $names] <= $limit} {
-        return [list $names]
-    }
+proc bisect {names points limit {span 0}} {
+    global dbu
     set xs [lmap name $names {lindex [dict get $points $name] 0}]
     set ys [lmap name $names {lindex [dict get $points $name] 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $names] == 1 || ([llength $names] <= $limit && ($span == 0 || $width + $height <= $span * $dbu))} {
+        return [list $names]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lmap entry [lsort -integer -index 1 [lmap name $names {
         list $name [lindex [dict get $points $name] $axis]
     }]] {lindex $entry 0}]
-    set groups [expr {int(ceil([llength $sorted] / double($limit)))}]
+    set groups [expr {max(2, int(ceil([llength $sorted] / double($limit))))}]
     set half [expr {round([llength $sorted] * ($groups / 2) / double($groups))}]
-    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $points $limit] \
-           [bisect [lrange $sorted $half end] $points $limit]
+    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $points $limit $span] \
+           [bisect [lrange $sorted $half end] $points $limit $span]
 }
 
 proc mean_point {points} {
@@ -925,7 +927,7 @@ dict for {clock names} $by_root {
     foreach name $rest {
         dict set points $name [centre [$block findInst $name]]
     }
-    set nodes [lmap group [bisect $rest $points $eco1(leaf_loads)] {
+    set nodes [lmap group [bisect $rest $points $eco1(new_leaf_loads) $eco1(leaf_span)] {
         list 1 [mean_point [lmap name $group {dict get $points $name}]] $group
     }]
     foreach node [subtree $nodes] {

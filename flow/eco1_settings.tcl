@@ -21,6 +21,13 @@ set eco1(latency_ceiling) 3.35
 # most this much (ns) under the mean latency of the tree's flop leaves, where the flops below the
 # net see the clock by the time above. No net takes more than this many subtrees.
 set eco1(branch_fanout) 6
+# A clkbuf_16 output reaches the 150 ps clock-pin slew limit of the typical corner at about
+# 0.13 pF. Leaf nets of 28 flops spread over 200 um (width plus height) and more went above it in
+# the first layout, so a new leaf takes fewer flops than the tree builder's cluster and is also
+# split by span (um). Branch nets are left to the count alone, since a branch's slew moves its
+# leaves' by a few ps only.
+set eco1(new_leaf_loads) 20
+set eco1(leaf_span) 250
 set eco1(graft_reach) 800
 set eco1(latency_tolerance) 0.4
 set eco1(graft_extra) 1
