@@ -154,7 +154,7 @@ eco1-checks: $(ECO1_FINAL).odb
 	$(MAKE) -k --no-print-directory $(ECO1_CHECK_TARGETS); echo $$? > $(ECO1_DIR)/checks.status
 	@test "$$(cat $(ECO1_DIR)/checks.status)" = 0
 
-eco1: eco1-gds eco1-views eco1-checks eco1-timing eco1-figures eco1-clock-wiring eco1-equiv-netlist
+eco1: eco1-sources eco1-gds eco1-views eco1-checks eco1-timing eco1-figures eco1-clock-wiring eco1-equiv-netlist
 
 # worst setup and hold by mode and corner, of release 1.0 and of the ECO, on parasitics extracted
 # as sign-off extracts them
