@@ -15,3 +15,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 017,2026-12-22,b930582,release make signoff (SIGNOFF PASS with --release),1.063,0.000,0.063,0 gcell edges,0,507892,43038
 018,2026-12-23,9021121,functional ECO 1 routed and streamed (SIGNOFF FAIL: hold -0.019 ns at ff and parasitics),0.298,0.000,-0.019,not measured (incremental),0,552280,48221
 019,2026-12-23,b8bfd6f,functional ECO 1 second layout (SIGNOFF OPEN: equiv of the lanes undecided by the check),0.431,0.000,0.029,not measured (incremental),0,552275,48126
+020,2026-12-23,105d984,clean make signoff with --release (1.0 SIGNOFF PASS; 1.1 SIGNOFF FAIL: no patched bench in a clean build and equiv open),0.431,0.000,0.029,not measured (incremental),0,552275,48126
+021,2026-12-23,f7dbb90,clean make signoff with --release (1.0 SIGNOFF PASS; 1.1 SIGNOFF FAIL on the open equiv row only),0.431,0.000,0.029,not measured (incremental),0,552275,48126
