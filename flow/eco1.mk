@@ -44,19 +44,21 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/synth.sum
 
 # The patch: which registers changed, by equivalence between the releases' netlists register by
 # register, with the registers that only one of them has cut out, then the new netlist's cones of
-# what differs, cut where a gate of the released layout computes the same. Cone nets whose
+# what differs, cut where a gate of the released layout computes the same. The registers of
+# $(ECO1_REBUILT) take the new netlist's cones too, though their logic is unchanged. Cone nets whose
 # function a net of the released layout has too, by simulation, are proposed as probes on both
 # netlists, and those that the equivalence check finds equal are taken from the layout.
 ECO1_PATCH_DIR := $(ECO1_DIR)/patch
 ECO1_PATCH := $(ECO1_PATCH_DIR)/patch.tcl
 ECO1_MATCH_DIR := $(ECO1_PATCH_DIR)/match
 ECO1_LIBERTY := --liberty $(CELL_LIB) --liberty $(SRAM_LIB)
+ECO1_REBUILT := flow/eco1_rebuilt.txt
 
 .PHONY: eco1-patch
 eco1-patch: $(ECO1_PATCH)
 
 $(ECO1_PATCH): $(ECO1_DIR)/1_synth.v $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_final.odb scripts/eco_patch.py \
-	    $(ECO1_EQUIV_NETLISTS) $(SRAM_LIB)
+	    $(ECO1_REBUILT) $(ECO1_EQUIV_NETLISTS) $(SRAM_LIB)
 	mkdir -p $(ECO1_PATCH_DIR) $(ECO1_MATCH_DIR)
 	python3 scripts/eco_patch.py cut --golden $(STAGE_DIR)/1_synth.v --candidate $(ECO1_DIR)/1_synth.v $(ECO1_LIBERTY) \
 	    --out-golden $(ECO1_PATCH_DIR)/golden.v --out-candidate $(ECO1_PATCH_DIR)/candidate.v
@@ -73,7 +75,7 @@ $(ECO1_PATCH): $(ECO1_DIR)/1_synth.v $(STAGE_DIR)/1_synth.v $(STAGE_DIR)/6_final
 	python3 scripts/eco_patch.py patch --golden $(STAGE_DIR)/1_synth.v --candidate $(ECO1_DIR)/1_synth.v $(ECO1_LIBERTY) \
 	    --layout $(STAGE_DIR)/6_final.v --report $(ECO1_PATCH_DIR)/equiv/report.json \
 	    --matches $(ECO1_MATCH_DIR)/proposals.json --match-report $(ECO1_MATCH_DIR)/equiv/report.json \
-	    --tcl $@.tmp --summary $(ECO1_PATCH_DIR)/summary.txt
+	    --rebuild $(ECO1_REBUILT) --tcl $@.tmp --summary $(ECO1_PATCH_DIR)/summary.txt
 	mv $@.tmp $@
 
 # layout steps of the ECO stage, each from the database before it

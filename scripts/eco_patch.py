@@ -235,18 +235,21 @@ def quote(items):
                           for item in items) + "}"
 
 
-def cut_texts(golden, candidate, probes=None):
+def cut_texts(golden, candidate, probes=None, shared=False):
     """Texts of both netlists in which the registers that only one of them has are cut out: their
-    outputs become inputs of both, so that the rest pairs register by register. Probes add outputs
-    to each netlist, by port and net."""
+    outputs become inputs of both, so that the rest pairs register by register. With shared, the
+    registers of both are cut as well, each pin to one input of both, so that only outputs, macro
+    pins and probes are compared. Probes add outputs to each netlist, by port and net."""
     library = golden.library
     added = sorted(candidate.registers() - golden.registers())
     removed = sorted(golden.registers() - candidate.registers())
+    both = sorted(golden.registers() & candidate.registers()) if shared else []
     probes = probes or {}
 
     cuts = []
+    port_of = {}
     texts = {}
-    for netlist, names in ((golden, removed), (candidate, added)):
+    for netlist, names in ((golden, removed + both), (candidate, added + both)):
         text = netlist.text
         assigns = []
         for name in sorted(names, key=lambda n: netlist.spans[n][0], reverse=True):
@@ -256,9 +259,10 @@ def cut_texts(golden, candidate, probes=None):
             for pin, net in sorted(netlist.pins[name].items()):
                 if net is None or library.direction(cell, pin) != "output":
                     continue
-                port = f"eco_cut_{len(cuts)}"
-                cuts.append((port, name, pin))
-                assigns.append(f"  assign {netlist.raw[name][pin]} = {port};")
+                if (name, pin) not in port_of:
+                    port_of[(name, pin)] = f"eco_cut_{len(cuts)}"
+                    cuts.append((port_of[(name, pin)], name, pin))
+                assigns.append(f"  assign {netlist.raw[name][pin]} = {port_of[(name, pin)]};")
         texts[netlist.path] = (text, assigns)
 
     ports = [port for port, _, _ in cuts]
@@ -487,8 +491,10 @@ def point_sinks(points, candidate, added):
     return sorted(set(sinks)), kinds
 
 
-def build_cones(candidate, sinks, added, released, matches=None):
-    """The cones behind the sinks and the new registers' inputs, with the lines of the patch."""
+def build_cones(candidate, sinks, added, released, matches=None, rebuilt=()):
+    """The cones behind the sinks and the new registers' inputs, with the lines of the patch.
+    Rebuilt sinks come last and take no match by function: their cones are the new netlist's
+    gates, or released gates of the same structure."""
     library = candidate.library
     cones = Cones(candidate, released, matches)
     sink_lines = []
@@ -499,6 +505,11 @@ def build_cones(candidate, sinks, added, released, matches=None):
             sink_lines.append((name, pin, cones.reference(candidate.pins[name][pin])))
         else:
             output_lines.append((sink[1], cones.reference(sink[1])))
+    cones.matches = {}
+    before = len(cones.cells)
+    for _, name, pin in rebuilt:
+        sink_lines.append((name, pin, cones.reference(candidate.pins[name][pin])))
+    cones.rebuilt_cells = len(cones.cells) - before
 
     register_lines = []
     for name in added:
@@ -526,6 +537,28 @@ def build_cones(candidate, sinks, added, released, matches=None):
     return cones, sink_lines, output_lines, register_lines
 
 
+def rebuilt_sinks(path, candidate, sinks, added):
+    """Data pins of the registers named in a file (one pattern a line, * the wildcard, # a comment)
+    that are not points already: registers whose logic did not change but whose cones the patch
+    builds as the new netlist does. A pattern that names no register fails."""
+    if not path:
+        return []
+    patterns = [line.split("#", 1)[0].strip() for line in Path(path).read_text().splitlines()]
+    patterns = [pattern for pattern in patterns if pattern]
+    taken = {name for kind, name, *_ in sinks if kind == "pin"}
+    registers = sorted(name for name in candidate.registers()
+                       if candidate.kind(name) == "register" and name not in added)
+    rebuilt = []
+    for pattern in patterns:
+        form = re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+        named = [name for name in registers if form.fullmatch(name)]
+        if not named:
+            raise SystemExit(f"{path}: {pattern} names no register of {candidate.path}")
+        rebuilt += [("pin", name, "D") for name in named if name not in taken and "D" in candidate.pins[name]]
+        taken.update(named)
+    return rebuilt
+
+
 def read_points(path):
     points, problems = points_of(json.loads(Path(path).read_text()))
     for problem in problems:
@@ -551,7 +584,11 @@ def patch(args):
     if args.layout:
         released = Released(golden, Netlist(args.layout, library))
     matches = accepted_matches(args.matches, args.match_report) if args.matches else {}
-    cones, sink_lines, output_lines, register_lines = build_cones(candidate, sinks, added, released, matches)
+    rebuilt = rebuilt_sinks(args.rebuild, candidate, sinks, added)
+    cones, sink_lines, output_lines, register_lines = build_cones(candidate, sinks, added, released, matches,
+                                                                  rebuilt)
+    rebuilt_changed = sum(1 for name, pin, reference in sink_lines[len(sink_lines) - len(rebuilt):]
+                          if reference[0] == "net")
 
     # outputs of cone cells that nothing in the patch reads stay open
     cells = []
@@ -578,6 +615,8 @@ def patch(args):
         f"pins reconnected: {len(sink_lines)}, outputs reconnected: {len(output_lines)}",
         f"cone cells: {len(cells)}, cone nets: {len(cones.nets)}, gates of the layout taken into cones: {len(cones.reused)}",
         f"cone nets taken from layout nets of the same function: {len(cones.matched)} of {len(matches)} proven",
+        f"registers rebuilt alike though unchanged: {len(rebuilt)} named, {rebuilt_changed} on new gates, "
+        f"{cones.rebuilt_cells} cone cells for them",
         "",
         "cone cells by master:",
     ]
@@ -588,7 +627,7 @@ def patch(args):
     lines += ["", "registers added:"] + [f"  {entry[0]} ({entry[1]})" for entry in register_lines]
     lines += ["", "registers removed:"] + [f"  {name}" for name in removed]
     Path(args.summary).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[:7]))
+    print("\n".join(lines[:8]))
     return 0
 
 
@@ -724,11 +763,12 @@ def match(args):
                 proposals.append({"probe": f"eco_match_{len(proposals)}", "net": net, "cell": inst,
                                   "pin": layout_pin, "layout_net": layout_net})
     # The layout is the candidate side, where cells that only load a net, such as antenna diodes,
-    # are let off.
+    # are let off. Every register is cut, since only the probes count here: kept, the lanes'
+    # products were left undecided in some runs and not in others, which changed the patch.
     (candidate_text, layout_text), _, _, _ = cut_texts(candidate, layout, {
         layout.path: [(entry["probe"], entry["layout_net"]) for entry in proposals],
         candidate.path: [(entry["probe"], entry["net"]) for entry in proposals],
-    })
+    }, shared=True)
     write_text(args.out_golden, candidate_text)
     write_text(args.out_candidate, layout_text)
     write_text(args.proposals, json.dumps(proposals, indent=1) + "\n")
@@ -911,6 +951,7 @@ def main():
     patching.add_argument("--layout", help="netlist of the released layout, whose unchanged gates the cones reuse")
     patching.add_argument("--matches", help="proposed matches of cone nets to layout nets, from the match step")
     patching.add_argument("--match-report", help="report.json of the equivalence check of the proposed matches")
+    patching.add_argument("--rebuild", help="file of register patterns whose cones are built as the new netlist's")
     patching.add_argument("--tcl", required=True)
     patching.add_argument("--summary", required=True)
 
