@@ -271,9 +271,16 @@ proc copy_to_special_wire {net wire} {
 # Tracks beside the clock wires on these layers, this many on each side, are kept from new wire
 # while the patch routes, where no wire runs there now: new neighbours doubled the coupling of
 # clock nets near the patch and made their flops see the clock 0.2 ns later, with the clock
-# wiring itself unchanged. Runs shorter than the length given (um) are left open.
+# wiring itself unchanged. Runs shorter than the length given (um) are left open. In release 1.0
+# the router left the next met1 and met2 track beside the leaf wires nearly free. Held as special
+# wires they lose that, and a patch through the lanes added 0.8 pF to the clock nets there (run 022).
+# The nets above the latest flops, those marked clear, keep two tracks on each side free from new
+# wire there too: with one, the second track took twice the wire of release 1.0, and the latest
+# flops still saw the clock 70 ps later. Guarding every clock net so left the router 1,100
+# violations that it could not mend.
 set eco1_hold(guard_layers) {met3 met4}
-set eco1_hold(guard_tracks) 2
+set eco1_hold(late_guard_layers) {met1 met2}
+set eco1_hold(guard_tracks) {met1 2 met2 2 met3 2 met4 2}
 set eco1_hold(guard_length) 5.0
 
 # A strip runs from a to b along its wire and spans c to d across it, over one track, and is clear
@@ -290,7 +297,8 @@ proc guard_strips {nets} {
         while {[$shapes next $shape]} {
             if {[$shape isVia]} continue
             set layer [$shape getTechLayer]
-            if {[$layer getName] ni $::eco1_hold(guard_layers)} continue
+            set late [expr {$clear && [$layer getName] in $::eco1_hold(late_guard_layers)}]
+            if {[$layer getName] ni $::eco1_hold(guard_layers) && !$late} continue
             set box [$shape getBox]
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
             set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
@@ -300,11 +308,13 @@ proc guard_strips {nets} {
             set half [expr {[$layer getWidth] / 2}]
             set gap [$layer getSpacing]
             set centre [expr {($low + $high) / 2}]
-            for {set track 1} {$track <= $::eco1_hold(guard_tracks)} {incr track} {
+            for {set track 1} {$track <= [dict get $::eco1_hold(guard_tracks) [$layer getName]]} {incr track} {
                 set near [expr {($track - 1) * $pitch + ($track == 1 ? ($high - $low) / 2 : $half) + $gap}]
                 set far [expr {$track * $pitch + $half}]
-                lappend strips [list [$layer getName] $horizontal $a $b [expr {$centre + $near}] [expr {$centre + $far}] $clear]
-                lappend strips [list [$layer getName] $horizontal $a $b [expr {$centre - $far}] [expr {$centre - $near}] $clear]
+                lappend strips [list [$layer getName] $horizontal $a $b [expr {$centre + $near}] [expr {$centre + $far}] \
+                    [expr {$clear && !$late}]]
+                lappend strips [list [$layer getName] $horizontal $a $b [expr {$centre - $far}] [expr {$centre - $near}] \
+                    [expr {$clear && !$late}]]
             }
         }
     }
@@ -366,7 +376,7 @@ proc guard_clock_wires {nets} {
     set cuts {}
     set ripped {}
     set gaps {}
-    foreach layer $::eco1_hold(guard_layers) {
+    foreach layer [concat $::eco1_hold(guard_layers) $::eco1_hold(late_guard_layers)] {
         dict set gaps $layer [[$tech findLayer $layer] getSpacing]
     }
     foreach net [$block getNets] {

@@ -151,6 +151,24 @@ while {[llength $faults] && $round < $eco1(max_rounds)} {
     set file [open $reports/drc.rpt]
     set markers [regexp -all -line {^\s*violation type} [read $file]]
     close $file
+
+    # Where the late nets' met1 and met2 guard leaves too few tracks, the router mends the
+    # violations once more without it.
+    if {$markers} {
+        utl::warn FLW 256 "round $round: $markers router violations beside the late guard, routed again without it"
+        set late_layers $eco1_hold(late_guard_layers)
+        set eco1_hold(late_guard_layers) {}
+        set held [hold_clock_wires [clock_nets_in_the_way]]
+        detailed_route -bottom_routing_layer $route(signal_bottom) -top_routing_layer $route(signal_top) \
+            -or_seed $drt(or_seed) -verbose 1
+        release_clock_wires $held
+        set eco1_hold(late_guard_layers) $late_layers
+        detailed_route -check_only -output_drc $reports/drc.rpt -bottom_routing_layer $route(signal_bottom) \
+            -top_routing_layer $route(signal_top)
+        set file [open $reports/drc.rpt]
+        set markers [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
     if {$markers} {
         utl::error FLW 255 "round $round: $markers router violations are left, listed in $reports/drc.rpt"
     }

@@ -40,6 +40,24 @@ detailed_route -check_only -output_drc $reports/drc.rpt -bottom_routing_layer $r
 set file [open $reports/drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
+
+# Where the late nets' met1 and met2 guard leaves too few tracks, the router mends the violations
+# once more without it.
+if {$markers} {
+    utl::warn FLW 245 "$markers router violations beside the late guard, routed again without it"
+    set late_layers $eco1_hold(late_guard_layers)
+    set eco1_hold(late_guard_layers) {}
+    set held [hold_clock_wires [clock_nets_in_the_way]]
+    detailed_route -bottom_routing_layer $route(signal_bottom) -top_routing_layer $route(signal_top) \
+        -or_seed $drt(or_seed) -verbose 1
+    release_clock_wires $held
+    set eco1_hold(late_guard_layers) $late_layers
+    detailed_route -check_only -output_drc $reports/drc.rpt -bottom_routing_layer $route(signal_bottom) \
+        -top_routing_layer $route(signal_top)
+    set file [open $reports/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
 utl::info FLW 241 "$markers router violations"
 if {$markers} {
     utl::error FLW 242 "$markers router violations are left, listed in $reports/drc.rpt"
