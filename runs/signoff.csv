@@ -16,16 +16,16 @@ beas_rre,timed_endpoints,39521
 beas_rre,wire_length_um,3.23971e+06
 beas_rre_eco1,bench_round_cycles,17241
 beas_rre_eco1,bench_slot_cycles,1078
-beas_rre_eco1,cell_area_um2,552275
+beas_rre_eco1,cell_area_um2,552087
 beas_rre_eco1,core_area_um2,6.07734e+06
 beas_rre_eco1,die_area_um2,6.18342e+06
 beas_rre_eco1,excepted_endpoints,1926
 beas_rre_eco1,exceptions,8
-beas_rre_eco1,hold_slack_ns,0.028911
+beas_rre_eco1,hold_slack_ns,0.058635
 beas_rre_eco1,max_delays_ns,116.026
 beas_rre_eco1,period_ns,13.333
-beas_rre_eco1,power_mw,117.007
-beas_rre_eco1,setup_slack_ns,0.43082
+beas_rre_eco1,power_mw,117.985
+beas_rre_eco1,setup_slack_ns,0.164755
 beas_rre_eco1,synth_cells,40588
 beas_rre_eco1,timed_endpoints,41477
-beas_rre_eco1,wire_length_um,3.46629e+06
+beas_rre_eco1,wire_length_um,3.57394e+06
