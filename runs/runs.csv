@@ -18,3 +18,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 020,2026-12-23,105d984,clean make signoff with --release (1.0 SIGNOFF PASS; 1.1 SIGNOFF FAIL: no patched bench in a clean build and equiv open),0.431,0.000,0.029,not measured (incremental),0,552275,48126
 021,2026-12-23,f7dbb90,clean make signoff with --release (1.0 SIGNOFF PASS; 1.1 SIGNOFF FAIL on the open equiv row only),0.431,0.000,0.029,not measured (incremental),0,552275,48126
 022,2026-12-23,332c5df,functional ECO 1 third layout (SIGNOFF PASS with --record; products rebuilt alike),0.165,0.000,0.059,not measured (incremental),0,552090,48653
+023,2026-12-23,4145ef2,clean make signoff with --release (1.0 SIGNOFF PASS; 1.1 SIGNOFF PASS),0.165,0.000,0.059,not measured (incremental),0,552090,48653
