@@ -165,7 +165,11 @@ README lists the row as open.
        main lobe is a local maximum at about 14% of the peak, so a strong tag
        at lag 0 to 2 of the next slot can still give a record at lag 125 to
        127 when DETECT_THR lies below that sidelobe (review case, round 1,
-       slot 12).
+       slot 12). Closed in release 1.1 by the zone floor (rows E1 to E9):
+       the ECO bench's ``review`` run fails on release 1.0's RTL at round 1,
+       slot 12 (run 018), and passes, with its ``boundary`` and
+       ``zone_full_scale`` cases, on the patched RTL and the ECO netlist
+       (sign-off ``bench`` in runs 022 and 023).
    * - S3
      - With staging and shadows only, a second update started after a commit
        leaves the last committed set stored nowhere.
