@@ -647,6 +647,7 @@ $(ECO1_SRC)/tb/applied: $(ECO1_DIR)/tb.sum
 	touch $@
 
 include flow/eco1.mk
+include flow/revb.mk
 
 # hand-off views of release 1.1, built and committed as those of release 1.0
 .PHONY: handoff-eco1 handoff-eco1-commit

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set skew_limit 0.6
 set insertion_limit 3.5
+if {[info exists ::env(REPORT_INSERTION_LIMIT)]} {
+    set insertion_limit $::env(REPORT_INSERTION_LIMIT)
+}
 set report_corners {slow typical fast}
 set clocks {clk_core clk_cfg clk_rx clk_fab}
 

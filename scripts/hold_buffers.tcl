@@ -278,6 +278,33 @@ foreach mode $modes {
     lappend lines [format "%-15s %7d %9.0f %6.2f%%  needed in %s at no corner%s" "spare in $mode" \
         [llength $spare] $area [share_of $area] $mode $estimate]
 }
+# With a limit given, the buffers that no mode needs at any corner count against the placed ones.
+if {[info exists ::env(REPORT_SPARE_PCT)]} {
+    if {[llength $timed_columns] < [llength $columns]} {
+        lappend failures "spare buffers not judged: not every mode is timed at every corner"
+    } else {
+        set spare {}
+        foreach name [dict keys $buffers] {
+            set used 0
+            foreach mode $modes {
+                if {$name in $needed_in($mode)} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                lappend spare $name
+            }
+        }
+        set placed [dict size $buffers]
+        set share [expr {$placed ? 100.0 * [llength $spare] / $placed : 0.0}]
+        lappend lines [format "%-15s %7d %9.0f %6.1f%% of the placed buffers, needed in no mode at any corner" \
+            "spare in all" [llength $spare] [area_sum $spare] $share]
+        if {$share > $::env(REPORT_SPARE_PCT)} {
+            lappend failures [format "%d of %d hold buffers are needed in no mode at any corner, %.1f%%, over %s%%" \
+                [llength $spare] $placed $share $::env(REPORT_SPARE_PCT)]
+        }
+    }
+}
 lappend lines [format "of %.0f um2 of standard cells, without fill, decap and tap cells" $cell_area]
 lappend lines "A buffer needed in both modes counts under each, and once in the total."
 
