@@ -473,7 +473,8 @@ checks-fail: gds-fails clock-report-fails clock-pair-fails hold-buffers-fails sr
 
 # Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports,
 # the final netlist's equivalence and the simulations of scan shift and four-state start-up, then
-# the sign-off run itself, first of release 1.0 and then of the ECO of release 1.1 on its layout
+# the sign-off run itself, first of release 1.0, then of the ECO of release 1.1 on its layout, then of
+# revision B (release 1.2)
 OWN_CHECKS := clock-report clock-pair hold-buffers sram-pins utilization equiv-final scan-shift xcheck reset-crossings-final
 
 # The sign-off runs stand on lines of their own, without $(MAKE), so that make -n only prints them.
@@ -482,9 +483,12 @@ signoff: $(STAGE_DIR)/6_final.gds handoff
 	signoff run signoff/beas_rre.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/signoff.status
 	$(MAKE) -k --no-print-directory eco1; echo $$? > $(FLOW_DIR)/eco1_own_checks.status
 	signoff run signoff/beas_rre_eco1.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/eco1_signoff.status
+	$(MAKE) -k --no-print-directory revb; echo $$? > $(FLOW_DIR)/revb_own_checks.status
+	signoff run signoff/beas_rre_revb.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/revb_signoff.status
 	@echo "release 1.0: own checks exit $$(cat $(FLOW_DIR)/own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/signoff.status)"
 	@echo "release 1.1: own checks exit $$(cat $(FLOW_DIR)/eco1_own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/eco1_signoff.status)"
-	@test "$$(cat $(FLOW_DIR)/own_checks.status)$$(cat $(FLOW_DIR)/signoff.status)$$(cat $(FLOW_DIR)/eco1_own_checks.status)$$(cat $(FLOW_DIR)/eco1_signoff.status)" = 0000
+	@echo "release 1.2: own checks exit $$(cat $(FLOW_DIR)/revb_own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/revb_signoff.status)"
+	@test "$$(cat $(FLOW_DIR)/own_checks.status)$$(cat $(FLOW_DIR)/signoff.status)$$(cat $(FLOW_DIR)/eco1_own_checks.status)$$(cat $(FLOW_DIR)/eco1_signoff.status)$$(cat $(FLOW_DIR)/revb_own_checks.status)$$(cat $(FLOW_DIR)/revb_signoff.status)" = 000000
 
 # floorplan targets on the placed design, and a turned macro and a grown die that the check must refuse
 check-floorplan: $(STAGE_DIR)/3_place.odb
@@ -500,7 +504,7 @@ check-floorplan-fails: $(STAGE_DIR)/3_place.odb
 # CI: the bench, its mutants and coverage, the model's own test, the flow through placement with its checks,
 # equivalence of the placed netlist and the early sign-off run on the placed layout
 SIGNOFF_CONFIG := signoff/beas_rre.toml
-ci: ci-bench ci-eco1-bench ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
+ci: ci-bench ci-eco1-bench ci-revb-bench ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench -j 8

@@ -8,7 +8,9 @@ the clock and power plans, and the design's own hazards. A second reading of
 the plan added the cases S1 to S5, and the reset-domain crossing check S6 and
 S7. The change of release 1.1 (the zone floor at the slot boundary) was reviewed
 the same way, on the requirements and the changed specification alone, and
-gave the rows E1 to E9. Each row below gives a fault shown by a failing case,
+gave the rows E1 to E9. The power change of release 1.2 (the SRAM read port clocked only when
+it is used, ``revb/rtl.patch``) was reviewed on the patch, the RTL and the macro's own views,
+and gave the rows P1 to P5. Each row below gives a fault shown by a failing case,
 and the plan was changed where the "fix" column says so. The last column names
 the test or run that covers the row. Where that test does not exist yet, the
 README lists the row as open.
@@ -312,3 +314,50 @@ README lists the row as open.
        after its read and read again at least ten reads later.
      - Bench runs ``review`` and ``backpressure``: responders at lag 127 and
        lags 124 to 127 cancelled into the next slot.
+   * - P1
+     - A read keeps port 1's wordline and sense enable on while clk1 is low
+       (the macro's control netlist: ``wl_en = clk_bar & cs``), and precharge
+       runs only while clk1 is high. With clk1 gated on cs1 alone, the row
+       stays open until that macro's next read, so a corrected tap written
+       three cycles after its read (1,152 such writes in the workload) and
+       each round's fill of row 127 write into an open row.
+     - serious
+     - The gate also opens in the cycle after each read (``read_pending``)
+       and while rst_core_n is asserted, so every read ends at the next edge,
+       as in release 1.1, and a reset closes any row left open.
+     - Not seen by the bench, whose macro model checks collisions only at
+       the falling edge of clk1. A scratch copy of the model that flags a
+       port 0 write while a port 1 row is open found none with the fix, in
+       the tests ``workload`` and ``review``. Not simulated at circuit level.
+   * - P2
+     - Gating port 0 on cs0 freezes the macro's registered write, so a later
+       read of that address returns X: the workload fails at record 80.
+     - serious
+     - Port 0 keeps the free clock. A closing edge after each write would
+       also work and save about 16 mW more, which the power goal does not
+       need.
+     - All twelve bench runs (sign-off ``bench``).
+   * - P3
+     - No test sees whether the gate gates: with its enable tied to 1, or
+       its scan enable tied to 0, the tests ``workload`` and ``review`` still
+       pass.
+     - minor
+     - None in the locked bench. The sign-off ``power`` figure (the port
+       clock energy) and the scan shift simulation on the final netlist
+       cover the two cases.
+     - README, open items.
+   * - P4
+     - The reset reaches the eight new gates through their enables. The
+       reset-crossing table would accept them only through the ``u_store.*``
+       row for data words, whose reason does not apply.
+     - minor
+     - The revision has its own table, ``constraints/reset_crossings_revb.tsv``,
+       with a row for the gates.
+     - ``make revb-reset-crossings-final``.
+   * - P5
+     - The first comment said that dout1 holds the last read. The kit's model
+       and the macro drive dout1 anew after every edge of clk1.
+     - minor
+     - The store uses dout1 only in the cycle after a read (``read_pending``),
+       and the comment says what the gate does instead.
+     - Bench, all runs.

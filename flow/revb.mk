@@ -102,28 +102,36 @@ REVB_MEASURE := $(REVB_REPORTS)/measure
 CLOCK_TREE = mkdir -p $(dir $(3)) && REPORT_DB=$(1) REPORT_SPEF=$(2) REPORT_OUT=$(3) \
 	$(PNR) -log $(basename $(3)).log scripts/clock_tree.tcl > /dev/null 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
 
-.PHONY: clock-tree-releases
-clock-tree-releases: $(STAGE_DIR)/6_final.odb $(ECO1_DIR)/6_final.odb scripts/clock_tree.tcl
+# Power by class and unit from each level's last sign-off run (make signoff), and the clock trees of
+# the three final layouts
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --run build/signoff/$(1) --netlist build/signoff/$(1)/layout/final.v \
+	--name "$(2)" --out $(REVB_MEASURE)/power_$(3).txt > /dev/null
+
+.PHONY: revb-measure
+revb-measure: scripts/clock_tree.tcl scripts/power_breakdown.py | revb-views
+	mkdir -p $(REVB_MEASURE)
+	$(call POWER_BREAKDOWN,beas_rre,release 1.0,1.0)
+	$(call POWER_BREAKDOWN,beas_rre_eco1,release 1.1,1.1)
+	$(call POWER_BREAKDOWN,beas_rre_revb,revision B,revb)
 	$(call CLOCK_TREE,$(STAGE_DIR)/6_final.odb,$(HANDOFF_DIR)/$(TOP)_typical.spef,$(REVB_MEASURE)/clock_tree_1.0.txt)
 	$(call CLOCK_TREE,$(ECO1_DIR)/6_final.odb,$(ECO1_HANDOFF)/$(TOP)_typical.spef,$(REVB_MEASURE)/clock_tree_1.1.txt)
+	$(call CLOCK_TREE,$(REVB_FINAL).odb,$(REVB_HANDOFF)/$(TOP)_typical.spef,$(REVB_MEASURE)/clock_tree_revb.txt)
+	cat $(REVB_MEASURE)/power_*.txt $(REVB_MEASURE)/clock_tree_*.txt
 
 # The layout's own reports and checks on the final layout of revision B, through the variables of
 # their rules. Its hand-off views go to its own folder and give the reports their parasitics.
 REVB_FINAL := $(REVB_DIR)/6_final
 REVB_HANDOFF := $(REVB_DIR)/handoff
-REVB_INSERTION_LIMIT := 3.30
-REVB_SPARE_HOLD_PCT := 10
 REVB_REPORT_VARS = HANDOFF_DB=$(REVB_FINAL).odb HANDOFF_DIR=$(REVB_HANDOFF) HANDOFF_WORK=$(REVB_FLOW)/handoff \
 	HANDOFF_GDS=$(REVB_FINAL).gds \
 	HOLD_DB=$(REVB_FINAL).odb HOLD_SPEF_STEM=$(REVB_HANDOFF)/$(TOP) HOLD_REPORT=$(REVB_REPORTS)/hold_buffers.txt \
 	SRAM_PINS_DB=$(REVB_FINAL).odb SRAM_PINS_SPEF_STEM=$(REVB_HANDOFF)/$(TOP) SRAM_PINS_REPORT=$(REVB_REPORTS)/sram_pins.txt \
 	SCAN_NETLIST=$(REVB_FINAL).v STITCH_LOG=$(REVB_FLOW)/3_place.log DFT_DIR=$(REVB_DIR)/dft \
-	EQUIV_FINAL_DB=$(REVB_FINAL).odb EQUIV_FINAL_DIR=$(REVB_FLOW)/equiv_final EQUIV_FINAL_RTL="$(REVB_RTL_FILES)" \
-	RESET_CROSSINGS_DB=$(REVB_FINAL).odb RESET_CROSSINGS_DIR=$(REVB_REPORTS)/reset_crossings
+	EQUIV_FINAL_DB=$(REVB_FINAL).odb EQUIV_FINAL_DIR=$(REVB_FLOW)/equiv_final EQUIV_FINAL_RTL="$(REVB_RTL_FILES)"
 
 # Hold buffers that no path needs at any corner of either mode may be at most this share of the placed ones.
 REVB_SPARE_HOLD_PCT := 10
-REVB_GENERIC_CHECKS := hold-buffers sram-pins equiv-final scan-shift reset-crossings-final
+REVB_GENERIC_CHECKS := hold-buffers sram-pins equiv-final scan-shift
 REVB_CHECK_TARGETS := $(REVB_GENERIC_CHECKS:%=revb-%)
 
 .PHONY: revb revb-views revb-checks handoff-revb handoff-revb-commit $(REVB_CHECK_TARGETS)
@@ -163,13 +171,43 @@ revb-clock-pair: $(REVB_FINAL).odb scripts/clock_pair.tcl | revb-views
 	  cat $(REVB_CLOCK_DIR)/pair_$$corner.txt; \
 	done; test $$status -eq 0
 
+# Reset-domain crossings of the final netlist, against the revision's table, which adds the read
+# port gates of the SRAMs
+REVB_RESET_TABLE := constraints/reset_crossings_revb.tsv
+
+.PHONY: revb-reset-crossings-final
+revb-reset-crossings-final: $(REVB_FINAL).odb $(SRAM_LIB) $(REVB_RESET_TABLE)
+	$(subst constraints/reset_crossings.tsv,$(REVB_RESET_TABLE),$(RESET_CROSSINGS)) --netlist $(REVB_FINAL).v \
+	    --report $(REVB_REPORTS)/reset_crossings/final.txt
+
 revb-utilization: $(REVB_FINAL).odb
 	$(UTILIZATION) --lef $(CELL_LEF) $(SRAM_LEF) --def place=$(REVB_DIR)/3_place.def cts=$(REVB_DIR)/4_cts.def \
 	    route=$(REVB_DIR)/5_2_route.def final=$(REVB_FINAL).def | tee $(REVB_REPORTS)/utilization.txt
 
 revb-checks: $(REVB_FINAL).odb
-	$(MAKE) -k --no-print-directory $(REVB_CHECK_TARGETS) revb-clock-report revb-clock-pair revb-utilization; \
+	$(MAKE) -k --no-print-directory $(REVB_CHECK_TARGETS) revb-clock-report revb-clock-pair revb-utilization \
+	    revb-reset-crossings-final; \
 	    echo $$? > $(REVB_FLOW)/checks.status
 	@test "$$(cat $(REVB_FLOW)/checks.status)" = 0
 
 revb: eco1-sources revb-rtl revb-gds revb-views revb-checks
+
+# The revision's limits must refuse bad inputs: release 1.0's hold buffers, almost all of them
+# needed at no corner, fail the share of spare buffers, and the final layout fails an insertion
+# delay limit of 1 ns.
+.PHONY: revb-checks-fail
+revb-checks-fail: $(REVB_FINAL).odb | revb-views
+	test -f $(FLOW_DIR)/reports/hold_buffers_func.data || $(MAKE) --no-print-directory hold-buffers
+	! REPORT_MODES="func shift" REPORT_DATA_STEM=$(FLOW_DIR)/reports/hold_buffers REPORT_SPARE_PCT=$(REVB_SPARE_HOLD_PCT) \
+	    REPORT_OUT=$(REVB_REPORTS)/hold_spare_fails.txt $(PNR) -log $(REVB_REPORTS)/hold_spare_fails.log \
+	    scripts/hold_buffers.tcl > /dev/null 2>&1
+	grep '^FAIL .* hold buffers are needed in no mode at any corner' $(REVB_REPORTS)/hold_spare_fails.txt
+	mkdir -p $(REVB_CLOCK_DIR)
+	! REPORT_INSERTION_LIMIT=1.0 REPORT_SPEF_STEM=$(REVB_HANDOFF)/$(TOP) \
+	    $(call CLOCK_REPORT,$(REVB_FINAL).odb,$(REVB_CLOCK_DIR)/tight.txt)
+	grep '^FAIL clk_core at slow: insertion delay .* over 1.0' $(REVB_CLOCK_DIR)/tight.txt
+
+# CI: the revision's lock and design checks, and its bench, mutants and coverage on its own RTL
+.PHONY: ci-revb-bench
+ci-revb-bench: eco1-sources revb-rtl
+	signoff run signoff/beas_rre_revb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-revb-bench -j 8

@@ -34,6 +34,11 @@ detailed_placement
 global_connect
 global_route -end_incremental
 
+# The repaired netlist is routed once more from scratch, so that the congestion report shows the
+# last route as well as the first.
+file delete -force $reports/congestion_last.rpt
+global_route -congestion_report_file $reports/congestion_last.rpt -verbose
+
 # the SRAM inputs carry gate area in the run-time LEF, so nets into them are repaired too
 repair_antennas $grt(diode_cell) -iterations 5 -ratio_margin $grt(antenna_margin)
 global_connect

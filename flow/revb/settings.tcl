@@ -14,6 +14,10 @@ set cts(max_skew) 0.45
 set cts(leaf_cells) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(cluster_size) 40
 set cts(cluster_diameter) 1000
+# clk_cfg's trunk stops gaining delay cells once it is within this of clk_core's mean arrival on
+# estimated wires; one cell more, at 0.2 ns each, left clk_cfg 0.13 ns late and 3.301 ns deep on
+# the final layout
+set cts(pair_tolerance) 0.1
 
 # Global routing. With release 1.0's shares, single gcell edges in the engine's centre ended one
 # track over their capacity, whatever the density; met2, met3 and met4 keep back a little less.
