@@ -3,3 +3,10 @@
 if {$::flow_step eq "load"} {
     set_effort normal
 }
+
+# Hold repair pads only the ends that miss its margin. By default laypnr also keeps slack in hand at
+# ends that meet it, which put about 1,600 buffers that no corner needs into revision B's layout
+# for five failing ends (run 024). The flow's scripts read the options from this variable.
+if {$::flow_step eq "load"} {
+    set ::hold_repair_options {-hold_missed_only}
+}
