@@ -69,16 +69,21 @@ $(eval $(call revb_stage,5_3_fill,$(REVB_DIR)/5_2_route.odb,flow/finish.tcl,$(LA
 
 REVB_RCX := $(REVB_FLOW)/rcx
 
-$(REVB_RCX)/5_3_fill_slow.spef $(REVB_RCX)/5_3_fill_typical.spef $(REVB_RCX)/5_3_fill_fast.spef &: \
-	    $(REVB_DIR)/5_3_fill.odb flow/extract.tcl
+$(REVB_RCX)/5_3_fill_slow.spef: $(REVB_DIR)/5_3_fill.odb flow/extract.tcl
 	mkdir -p $(REVB_RCX)
-	EXTRACT_DEF=$(REVB_DIR)/5_3_fill.def EXTRACT_STEM=$(REVB_RCX)/5_3_fill \
-	EXTRACT_CORNERS="slow $(RC_RULES_MAX) typical $(RC_RULES_NOM) fast $(RC_RULES_MIN)" \
+	EXTRACT_DEF=$(REVB_DIR)/5_3_fill.def EXTRACT_STEM=$(REVB_RCX)/5_3_fill EXTRACT_CORNERS="slow $(RC_RULES_MAX)" \
 	$(EXTRACT) > $(REVB_RCX)/5_3_fill.log 2>&1 || { tail -20 $(REVB_RCX)/5_3_fill.log; exit 1; }
 
-$(eval $(call revb_stage,6_final,$(REVB_DIR)/5_3_fill.odb,flow/revb/eco.tcl,$(LAYER_RC) \
-	$(REVB_RCX)/5_3_fill_slow.spef $(REVB_RCX)/5_3_fill_typical.spef $(REVB_RCX)/5_3_fill_fast.spef,\
-	FLOW_SPEF=$(REVB_RCX)/5_3_fill))
+$(eval $(call revb_stage,6_1_power,$(REVB_DIR)/5_3_fill.odb,flow/revb/eco.tcl,$(LAYER_RC) \
+	$(REVB_RCX)/5_3_fill_slow.spef,FLOW_ECO=power FLOW_SPEF=$(REVB_RCX)/5_3_fill))
+
+$(REVB_RCX)/6_1_power_fast.spef: $(REVB_DIR)/6_1_power.odb flow/extract.tcl
+	mkdir -p $(REVB_RCX)
+	EXTRACT_DEF=$(REVB_DIR)/6_1_power.def EXTRACT_STEM=$(REVB_RCX)/6_1_power EXTRACT_CORNERS="fast $(RC_RULES_MIN)" \
+	$(EXTRACT) > $(REVB_RCX)/6_1_power.log 2>&1 || { tail -20 $(REVB_RCX)/6_1_power.log; exit 1; }
+
+$(eval $(call revb_stage,6_final,$(REVB_DIR)/6_1_power.odb,flow/revb/eco.tcl,$(LAYER_RC) \
+	$(REVB_RCX)/6_1_power_fast.spef,FLOW_ECO=hold FLOW_SPEF=$(REVB_RCX)/6_1_power))
 
 $(REVB_DIR)/6_final.gds: $(REVB_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(REVB_DIR)/6_final.def $(GDS_INPUTS) --gds $(CELL_GDS) $(SRAM_GDS) \
@@ -147,16 +152,16 @@ handoff-revb: revb-views
 handoff-revb-commit: revb-views
 	$(MAKE) --no-print-directory handoff-commit COMMITTED_VIEWS=views/revb $(REVB_REPORT_VARS)
 
-# Clock skew and insertion delay after the tree on estimated wires, and on the final layout with the
-# views' extracted wires, against the insertion delay that this revision aims at
+# Clock skew and insertion delay after the tree on estimated wires, against release 1.0's limits, and
+# on the final layout with the views' extracted wires, against the insertion delay that this
+# revision aims at
 REVB_INSERTION_LIMIT := 3.30
 REVB_CLOCK_DIR := $(REVB_REPORTS)/clock
 
 .PHONY: revb-clock-report revb-clock-pair revb-utilization
 revb-clock-report: $(REVB_DIR)/4_cts.odb scripts/clock_report.tcl $(LAYER_RC) | revb-views
 	mkdir -p $(REVB_CLOCK_DIR)
-	REPORT_INSERTION_LIMIT=$(REVB_INSERTION_LIMIT) $(call CLOCK_REPORT,$(REVB_DIR)/4_cts.odb,$(REVB_CLOCK_DIR)/tree.txt) \
-	    || { cat $(REVB_CLOCK_DIR)/tree.txt; exit 1; }
+	$(call CLOCK_REPORT,$(REVB_DIR)/4_cts.odb,$(REVB_CLOCK_DIR)/tree.txt) || { cat $(REVB_CLOCK_DIR)/tree.txt; exit 1; }
 	REPORT_INSERTION_LIMIT=$(REVB_INSERTION_LIMIT) REPORT_SPEF_STEM=$(REVB_HANDOFF)/$(TOP) \
 	    $(call CLOCK_REPORT,$(REVB_FINAL).odb,$(REVB_CLOCK_DIR)/final.txt) || { cat $(REVB_CLOCK_DIR)/final.txt; exit 1; }
 	cat $(REVB_CLOCK_DIR)/tree.txt $(REVB_CLOCK_DIR)/final.txt
@@ -211,3 +216,11 @@ revb-checks-fail: $(REVB_FINAL).odb | revb-views
 .PHONY: ci-revb-bench
 ci-revb-bench: eco1-sources revb-rtl
 	signoff run signoff/beas_rre_revb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-revb-bench -j 8
+
+# picture of the final layout, small enough for a run record and the README
+.PHONY: revb-picture
+revb-picture: $(REVB_DIR)/beas_rre_revb.png
+$(REVB_DIR)/beas_rre_revb.png: $(REVB_FINAL).odb flow/picture_route.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(REVB_FINAL).def FLOW_PNG=$@ FLOW_PNG_WIDTH=720 \
+	openroad -no_init -no_splash -exit flow/picture_route.tcl > $(REVB_FLOW)/picture_route.log 2>&1 \
+	    || { tail -20 $(REVB_FLOW)/picture_route.log; exit 1; }

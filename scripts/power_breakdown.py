@@ -98,11 +98,47 @@ def attribute(instances, netlist):
     return unit
 
 
+def wire_by_net(path):
+    """Routed length of each signal net of a DEF, in um, from its wire segments."""
+    lengths = {}
+    units = 1000.0
+    inside = False
+    net = None
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                start = re.match(r"\s*- (\S+)", line)
+                if start:
+                    net = start.group(1).replace("\\", "")
+                    lengths.setdefault(net, 0.0)
+                m = re.search(r"(?:ROUTED|NEW)\s+\S+\s+(?:\S+\s+)?(\(.*)", line)
+                if net is None or not m:
+                    continue
+                coords = point.findall(m.group(1))
+                if len(coords) < 2:
+                    continue
+                (x0, y0), (x1, y1) = coords[0], coords[1]
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                lengths[net] += (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / units
+    if not lengths:
+        fail(f"no nets read from {path}")
+    return lengths
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--run", required=True, help="a sign-off run's folder")
     parser.add_argument("--netlist", required=True, help="the final netlist of that run's layout")
     parser.add_argument("--name", required=True, help="what the run was of")
+    parser.add_argument("--def", dest="def_file", help="the run's final DEF, for signal wire by unit")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -128,6 +164,15 @@ def main():
         fail("instances.tsv is empty")
 
     unit = attribute(rows, args.netlist)
+    wire = collections.defaultdict(float)
+    if args.def_file:
+        outputs, _ = read_netlist(args.netlist)
+        driver_unit = {}
+        for name, nets in outputs.items():
+            for net in nets:
+                driver_unit[net] = unit.get(name) or "ports and other logic"
+        for net, length in wire_by_net(args.def_file).items():
+            wire[driver_unit.get(net, "ports and other logic")] += length
     sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     for name, (cell, internal, switching, leakage, total) in rows.items():
         entry = sums[unit[name]]
@@ -145,15 +190,19 @@ def main():
     for name in CLASSES:
         lines.append(f"{name.replace('_power_mw', '').replace('_mw', ''):<26} {figures[name]:9.2f}")
     lines.append("")
-    lines.append(f"{'unit':<26} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>8} {'total mW':>9} {'share':>6}")
+    lines.append(f"{'unit':<26} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>8} {'total mW':>9} {'share':>6}"
+                 + (f" {'wire mm':>8}" if wire else ""))
     for name, entry in sorted(sums.items(), key=lambda item: -item[1][4]):
         lines.append(f"{name:<26} {entry[0]:7d} {entry[1]:9.2f} {entry[2]:9.2f} {entry[3]:8.3f} {entry[4]:9.2f} "
-                     f"{100.0 * entry[4] / table_total:5.1f}%")
+                     f"{100.0 * entry[4] / table_total:5.1f}%" + (f" {wire[name] / 1000.0:8.1f}" if wire else ""))
     lines.append(f"{'instances together':<26} {len(rows):7d} {'':9} {'':9} {'':8} {table_total:9.2f}")
     lines.append("")
     lines.append(f"The run's total adds {figures['macro_power_mw'] - sums['SRAM macros'][4]:.2f} mW that the "
                  "configuration states for the SRAMs, beyond their Liberty.")
     lines.append("Logic cells that synthesis left unnamed count with the unit that reads their outputs most.")
+    if wire:
+        lines.append(f"Routed wire of the nets that each unit drives, {sum(wire.values()) / 1000.0:.1f} mm in all, "
+                     "clock nets included.")
     if abs(stated - table_total) > 0.01 * figures["power_mw"]:
         lines.append(f"FAIL the instances add up to {table_total:.2f} mW, the run states {stated:.2f} mW")
         print("\n".join(lines))

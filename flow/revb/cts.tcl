@@ -62,11 +62,24 @@ foreach net $trunk_nets {
     set_dont_touch [get_nets [$net getName]]
 }
 
+# The RTL's clock gates keep their 4x drive while the tree is built. The tree builder sized a third
+# of them down to balance the branches, which put a weak cell into the deepest paths of the tree.
+foreach inst [$block getInsts] {
+    if {[string match $cts(gate_pattern) [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts(root_cell) -buf_list $cts(cells) -max_skew $cts(max_skew) -apply_ndr $cts(ndr) \
     -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
     -sink_clustering_buffer $cts(leaf_cells)
 set_propagated_clock [all_clocks]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
 estimate_parasitics -placement
 report_cts
 

@@ -1,29 +1,44 @@
-# Last stage on the filled, routed layout: power recovery, hold repair and the last timing and
-# electrical fixes on parasitics extracted as sign-off extracts them, routed incrementally
+# Last stages on the filled, routed layout, on parasitics extracted as sign-off extracts them and
+# routed incrementally. The power pass (FLOW_ECO power) mends setup, electrical limits and hold
+# and recovers power at the slow corner; the hold pass (FLOW_ECO hold) repairs hold at the fast
+# corner alone. With both corners in one session, clk_cfg took the slow corner's latency at the
+# fast one too, and hold repair placed about 1,500 buffers that no corner of sign-off needs.
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. report.tcl]
 set ::clock_tree_built 1
-load_stage $corners(flow)
+set task $::env(FLOW_ECO)
+set eco_corners [dict get $eco(corners) $task]
+load_stage $eco_corners
 set_propagated_clock [all_clocks]
 dont_use_cells
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 
 # parasitics extracted from the input as sign-off extracts them
 set block [ord::get_db_block]
-foreach corner $corners(flow) {
+foreach corner $eco_corners {
     read_spef -corner $corner $::env(FLOW_SPEF)_$corner.spef
 }
 
+# The constraints take the port budgets' and clk_cfg's reference pins from the clock arrivals when
+# they are read, so they are read again on the extracted wires. On the estimated arrivals of the
+# stage's start, hold repair saw clk_cfg to clk_core misses that no corner of the final layout
+# has, and placed about 1,000 buffers for them.
+read_constraints
+set_propagated_clock [all_clocks]
+
 # what is left to fix: setup misses, hold below its margin, and slew, capacitance and fanout violators
-proc eco_faults {} {
+proc eco_faults {task} {
     set faults {}
-    if {[worst_slack -max] < $::eco(setup_floor)} {
-        dict set faults setup [format "%.3f ns" [worst_slack -max]]
-    }
     if {[worst_slack -min] < $::eco(hold_margin)} {
         dict set faults hold [format "%.3f ns" [worst_slack -min]]
+    }
+    if {$task eq "hold"} {
+        return $faults
+    }
+    if {[worst_slack -max] < $::eco(setup_floor)} {
+        dict set faults setup [format "%.3f ns" [worst_slack -max]]
     }
     with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
     if {[regexp {VIOLATED} $text]} {
@@ -40,10 +55,11 @@ proc hold_endpoints {} {
     return $pins
 }
 
-# The first round always recovers power, sizing down where setup keeps its margin, and then
-# repairs hold, which no stage before this one has done.
-set faults [eco_faults]
-dict set faults power "recovery"
+# The power pass always recovers power in its first round, sizing down where setup keeps its margin.
+set faults [eco_faults $task]
+if {$task eq "power"} {
+    dict set faults power "recovery"
+}
 set round 0
 set delay_cells 0
 while {[llength $faults] && $round < $eco(max_rounds)} {
@@ -63,15 +79,19 @@ while {[llength $faults] && $round < $eco(max_rounds)} {
     if {[dict exists $faults setup]} {
         repair_timing -setup -setup_margin $eco(setup_margin)
     }
+    if {[dict exists $faults hold]} {
+        set options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
+        repair_timing -hold -hold_margin $eco(hold_margin) {*}$options
+    }
     if {[dict exists $faults power]} {
         repair_timing -recover_power $eco(recover_power) -setup_margin $eco(setup_margin)
     }
-    if {[dict exists $faults hold] || [dict exists $faults power]} {
-        repair_timing -hold -hold_margin $eco(hold_margin)
-    }
 
     # endpoints that hold repair left get a delay cell each, in front of the pin
-    set stragglers [hold_endpoints]
+    set stragglers {}
+    if {[dict exists $faults hold]} {
+        set stragglers [hold_endpoints]
+    }
     foreach pin $stragglers {
         insert_buffer -buffer_cell $eco(delay_cell) -load_pins [list [get_full_name $pin]] \
             -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
@@ -128,8 +148,8 @@ while {[llength $faults] && $round < $eco(max_rounds)} {
 
     filler_placement $fill(cells)
     global_connect
-    extract_corners $corners(flow)
-    set faults [eco_faults]
+    extract_corners $eco_corners
+    set faults [eco_faults $task]
 }
 if {[llength $faults]} {
     utl::warn FLW 164 "left after $round rounds: [join [lmap {kind value} $faults {string cat $kind " " $value}] {, }]"
@@ -139,5 +159,5 @@ final_checks
 write_verilog $::env(FLOW_OUT).v
 save_stage
 
-extract_corners $corners(flow)
-report_stage final
+extract_corners $eco_corners
+report_stage [file tail $::env(FLOW_OUT)]

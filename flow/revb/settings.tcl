@@ -14,17 +14,17 @@ set cts(max_skew) 0.45
 set cts(leaf_cells) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(cluster_size) 40
 set cts(cluster_diameter) 1000
-# clk_cfg's trunk stops gaining delay cells once it is within this of clk_core's mean arrival on
-# estimated wires; one cell more, at 0.2 ns each, left clk_cfg 0.13 ns late and 3.301 ns deep on
-# the final layout
-set cts(pair_tolerance) 0.1
+set cts(gate_pattern) {sky130_fd_sc_hd__sdlclkp_*}
 
 # Global routing. With release 1.0's shares, single gcell edges in the engine's centre ended one
-# track over their capacity, whatever the density; met2, met3 and met4 keep back a little less.
-set grt(adjustments) {met1 0.3 met2 0.3 met3 0.15 met4 0.1}
+# track over their capacity, whatever the density, on met1 to met4 in turn; each keeps back a
+# little less. The detailed router finished those layouts without a violation.
+set grt(adjustments) {met1 0.25 met2 0.3 met3 0.15 met4 0.1}
 
-# Last stage: power recovery down to this setup slack on extracted wires, repair below the floor,
-# and hold repair with a small margin over sign-off's zero.
+# Last stages: power recovery down to this setup slack on extracted wires and repair below the
+# floor, at the slow corner, then hold repair at the fast corner with a small margin over
+# sign-off's zero.
+set eco(corners) {power slow hold fast}
 set eco(recover_power) 100
 set eco(setup_margin) 0.45
 set eco(setup_floor) 0.35
