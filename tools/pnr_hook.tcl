@@ -10,3 +10,8 @@ if {$::flow_step eq "load"} {
 if {$::flow_step eq "load"} {
     set ::hold_repair_options {-hold_missed_only}
 }
+
+# The tree builder's limit on slew at register clock pins alone, which revision B's tree uses.
+if {$::flow_step eq "load"} {
+    set ::cts_sink_slew_option -max_sink_slew
+}
