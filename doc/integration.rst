@@ -11,6 +11,13 @@ interface*, and the behaviour in *beas-rre specification*.
 Views
 -----
 
+Release 1.2 (revision B) is release 1.1's function in a new layout, with
+the same outline, ports, pin shapes, pin order and power feed as releases 1.0
+and 1.1. ``make handoff-revb`` builds its views into ``build/revb/handoff/``,
+and ``make handoff-revb-commit`` copies its LEF and Liberty files into
+``views/revb/``. Its clock trees are new, so the SoC balances its own tree
+against the latencies of section *Clocks*, which differ from 1.1's.
+
 Release 1.1 is release 1.0's layout with functional ECO 1 applied.
 ``make handoff-eco1`` builds its views into ``build/eco1/handoff/``, and
 ``make handoff-eco1-commit`` copies its LEF and Liberty files into
@@ -113,6 +120,23 @@ slow     0.461 ns                     0.943 ns
 typical  0.186 ns                     0.456 ns
 fast     0.103 ns                     0.249 ns
 ======== ============================ ============================
+
+Release 1.2 has its own trees, and with them its own window and latencies
+(``make revb-clock-pair`` and ``make revb-clock-report``, run 025). The SoC
+balances its clock tree against the mean latency at the pins of each clock:
+
+======== ============== ============== ============== ============== =============================
+corner   ``clk_core``   ``clk_cfg``    ``clk_rx``     ``clk_fab``    ``clk_cfg`` window
+======== ============== ============== ============== ============== =============================
+slow     2.994 ns       2.954 ns       1.862 ns       2.210 ns       0.453 ns early, 0.731 ns late
+typical  1.665 ns       1.629 ns       1.022 ns       1.217 ns       0.168 ns early, 0.326 ns late
+fast     1.111 ns       1.096 ns       0.674 ns       0.803 ns       0.082 ns early, 0.171 ns late
+======== ============== ============== ============== ============== =============================
+
+``clk_core`` reaches its registers between 2.844 and 3.310 ns after its pin at the slow
+corner (0.466 ns of skew); in release 1.1 the latest register took 3.500 ns. The ``clk_cfg``
+window is narrower than release 1.0's at the fast corner (0.082 ns early against 0.103 ns),
+so the SoC must hold the two edges closer there.
 
 The fast corner binds: the hold of the ``clk_cfg`` to ``clk_core`` paths
 limits an early ``clk_cfg``, and the hold of the ``clk_core`` to ``clk_cfg``

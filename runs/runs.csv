@@ -19,3 +19,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 021,2026-12-23,f7dbb90,clean make signoff with --release (1.0 SIGNOFF PASS; 1.1 SIGNOFF FAIL on the open equiv row only),0.431,0.000,0.029,not measured (incremental),0,552275,48126
 022,2026-12-23,332c5df,functional ECO 1 third layout (SIGNOFF PASS with --record; products rebuilt alike),0.165,0.000,0.059,not measured (incremental),0,552090,48653
 023,2026-12-23,4145ef2,clean make signoff with --release (1.0 SIGNOFF PASS; 1.1 SIGNOFF PASS),0.165,0.000,0.059,not measured (incremental),0,552090,48653
+024,2026-12-23,4ecbb2d,make signoff of releases 1.0 and 1.1 on a new machine (both SIGNOFF PASS); power breakdown,1.063,0.000,0.063,none,0,507892,43038
+025,2026-12-23,fce9a6f,revision B layout and sign-off with --record (SIGNOFF FAIL: clock-pin slew at tt),0.438,0.000,0.015,none (first and last route),0,528820,46752

@@ -29,3 +29,18 @@ beas_rre_eco1,setup_slack_ns,0.164755
 beas_rre_eco1,synth_cells,40588
 beas_rre_eco1,timed_endpoints,41477
 beas_rre_eco1,wire_length_um,3.57394e+06
+beas_rre_revb,bench_round_cycles,17241
+beas_rre_revb,bench_slot_cycles,1078
+beas_rre_revb,cell_area_um2,528822
+beas_rre_revb,core_area_um2,6.07734e+06
+beas_rre_revb,die_area_um2,6.18342e+06
+beas_rre_revb,excepted_endpoints,1942
+beas_rre_revb,exceptions,8
+beas_rre_revb,hold_slack_ns,0.01544
+beas_rre_revb,max_delays_ns,116.026
+beas_rre_revb,period_ns,13.333
+beas_rre_revb,power_mw,99.121
+beas_rre_revb,setup_slack_ns,0.438424
+beas_rre_revb,synth_cells,41219
+beas_rre_revb,timed_endpoints,41493
+beas_rre_revb,wire_length_um,3.34515e+06

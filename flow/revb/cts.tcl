@@ -70,10 +70,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Slew at the register clock pins alone: sign-off holds 150 ps at the typical corner, and the slow
+# corner's slew is about 1.25 times that. The tool's option for it comes from the tool hook.
+set sink_slew {}
+if {[info exists ::cts_sink_slew_option]} {
+    set sink_slew [list $::cts_sink_slew_option $cts(max_sink_slew)]
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts(root_cell) -buf_list $cts(cells) -max_skew $cts(max_skew) -apply_ndr $cts(ndr) \
     -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter) \
-    -sink_clustering_buffer $cts(leaf_cells)
+    -sink_clustering_buffer $cts(leaf_cells) {*}$sink_slew
 set_propagated_clock [all_clocks]
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {

@@ -8,11 +8,12 @@ set place(recover_margin) 0.5
 
 # Clock trees. A skew budget of 0.45 ns, against release 1.0's 0.3, spares the builder the delay
 # buffers that held the ungated registers back to the gated branches: one or two levels fewer,
-# about 0.3 ns less insertion delay and a fifth fewer buffers on the same placement. Leaves of up
-# to 40 registers with 8x or 16x drivers gave the fewest buffers without slowing the tree.
+# about 0.3 ns less insertion delay and a fifth fewer buffers on the same placement. Leaves of 40
+# registers left 457 clock pins over sign-off's 150 ps slew at the typical corner (run 025), so
+# the leaves keep release 1.0's 30, with the clock slew held at the slow corner.
 set cts(max_skew) 0.45
 set cts(leaf_cells) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts(cluster_size) 40
+set cts(max_sink_slew) 0.22
 set cts(cluster_diameter) 1000
 set cts(gate_pattern) {sky130_fd_sc_hd__sdlclkp_*}
 
