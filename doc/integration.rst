@@ -122,21 +122,21 @@ fast     0.103 ns                     0.249 ns
 ======== ============================ ============================
 
 Release 1.2 has its own trees, and with them its own window and latencies
-(``make revb-clock-pair`` and ``make revb-clock-report``, run 025). The SoC
+(``make revb-clock-pair`` and ``make revb-clock-report``, run 026). The SoC
 balances its clock tree against the mean latency at the pins of each clock:
 
 ======== ============== ============== ============== ============== =============================
 corner   ``clk_core``   ``clk_cfg``    ``clk_rx``     ``clk_fab``    ``clk_cfg`` window
 ======== ============== ============== ============== ============== =============================
-slow     2.994 ns       2.954 ns       1.862 ns       2.210 ns       0.453 ns early, 0.731 ns late
-typical  1.665 ns       1.629 ns       1.022 ns       1.217 ns       0.168 ns early, 0.326 ns late
-fast     1.111 ns       1.096 ns       0.674 ns       0.803 ns       0.082 ns early, 0.171 ns late
+slow     3.093 ns       3.039 ns       1.879 ns       1.709 ns       0.446 ns early, 0.735 ns late
+typical  1.716 ns       1.672 ns       1.025 ns       0.954 ns       0.178 ns early, 0.325 ns late
+fast     1.139 ns       1.123 ns       0.673 ns       0.636 ns       0.094 ns early, 0.164 ns late
 ======== ============== ============== ============== ============== =============================
 
-``clk_core`` reaches its registers between 2.844 and 3.310 ns after its pin at the slow
-corner (0.466 ns of skew); in release 1.1 the latest register took 3.500 ns. The ``clk_cfg``
-window is narrower than release 1.0's at the fast corner (0.082 ns early against 0.103 ns),
-so the SoC must hold the two edges closer there.
+``clk_core`` reaches its registers between 2.969 and 3.272 ns after its pin at the slow
+corner (0.303 ns of skew); in release 1.1 the latest register took 3.500 ns. The ``clk_cfg``
+window is narrower than release 1.0's at the fast corner (0.094 ns early against 0.103 ns),
+so the SoC must hold the two edges a little closer there.
 
 The fast corner binds: the hold of the ``clk_cfg`` to ``clk_core`` paths
 limits an early ``clk_cfg``, and the hold of the ``clk_core`` to ``clk_cfg``
