@@ -31,16 +31,16 @@ beas_rre_eco1,timed_endpoints,41477
 beas_rre_eco1,wire_length_um,3.57394e+06
 beas_rre_revb,bench_round_cycles,17241
 beas_rre_revb,bench_slot_cycles,1078
-beas_rre_revb,cell_area_um2,528822
+beas_rre_revb,cell_area_um2,539638
 beas_rre_revb,core_area_um2,6.07734e+06
 beas_rre_revb,die_area_um2,6.18342e+06
 beas_rre_revb,excepted_endpoints,1942
 beas_rre_revb,exceptions,8
-beas_rre_revb,hold_slack_ns,0.01544
+beas_rre_revb,hold_slack_ns,0.013173
 beas_rre_revb,max_delays_ns,116.026
 beas_rre_revb,period_ns,13.333
-beas_rre_revb,power_mw,99.121
-beas_rre_revb,setup_slack_ns,0.438424
+beas_rre_revb,power_mw,100.797
+beas_rre_revb,setup_slack_ns,0.608496
 beas_rre_revb,synth_cells,41219
 beas_rre_revb,timed_endpoints,41493
-beas_rre_revb,wire_length_um,3.34515e+06
+beas_rre_revb,wire_length_um,3.35799e+06
