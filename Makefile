@@ -504,15 +504,23 @@ check-floorplan-fails: $(STAGE_DIR)/3_place.odb
 # CI: the bench, its mutants and coverage, the model's own test, the flow through placement with its checks,
 # equivalence of the placed netlist and the early sign-off run on the placed layout
 SIGNOFF_CONFIG := signoff/beas_rre.toml
-ci: ci-bench ci-eco1-bench ci-revb-bench ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
+# The three levels' bench runs and the flow go side by side: CI_JOBS make jobs, each bench run with
+# CI_BENCH_JOBS workers, the layout stages with THREADS.
+CI_JOBS ?= 4
+CI_BENCH_JOBS ?= 4
+CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench ci-model ci-flow equiv-place ci-early reset-crossings \
+	reset-crossings-fails
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench -j $(CI_BENCH_JOBS)
 
 # the ECO's bench, mutants and coverage on the patched sources
 ECO1_SIGNOFF_CONFIG := signoff/beas_rre_eco1.toml
 ci-eco1-bench: eco1-sources
-	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco1-bench -j 8
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco1-bench -j $(CI_BENCH_JOBS)
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_boundary_limits.py

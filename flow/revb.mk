@@ -215,7 +215,7 @@ revb-checks-fail: $(REVB_FINAL).odb | revb-views
 # CI: the revision's lock and design checks, and its bench, mutants and coverage on its own RTL
 .PHONY: ci-revb-bench
 ci-revb-bench: eco1-sources revb-rtl
-	signoff run signoff/beas_rre_revb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-revb-bench -j 8
+	signoff run signoff/beas_rre_revb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-revb-bench -j $(CI_BENCH_JOBS)
 
 # picture of the final layout, small enough for a run record and the README
 .PHONY: revb-picture
