@@ -508,8 +508,8 @@ SIGNOFF_CONFIG := signoff/beas_rre.toml
 # CI_BENCH_JOBS workers, the layout stages with THREADS.
 CI_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
-CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench ci-model ci-flow equiv-place ci-early reset-crossings \
-	reset-crossings-fails
+CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench revb-read-gate revb-read-gate-fails ci-model ci-flow \
+	equiv-place ci-early reset-crossings reset-crossings-fails
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)

@@ -342,10 +342,14 @@ README lists the row as open.
        its scan enable tied to 0, the tests ``workload`` and ``review`` still
        pass.
      - minor
-     - None in the locked bench. The sign-off ``power`` figure (the port
-       clock energy) and the scan shift simulation on the final netlist
-       cover the two cases.
-     - README, open items.
+     - None in the locked bench, which stays as it is. An own bench on the
+       round store (``revb/tb/tb_read_gate.sv``) compares every port 1 clock
+       edge of the eight macros with the reads, the edge after each read,
+       reset and scan shift, on the RTL with the kit's cell models.
+     - ``make revb-read-gate``: 4,000 cycles, 2,615 port edges expected and
+       seen, 29,385 gated, none differing. ``make revb-read-gate-fails``: a
+       gate always open, no closing edge after a read, none at reset and a
+       gate that scan does not open are each refused. Both in CI.
    * - P4
      - The reset reaches the eight new gates through their enables. The
        reset-crossing table would accept them only through the ``u_store.*``

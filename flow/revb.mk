@@ -212,6 +212,37 @@ revb-checks-fail: $(REVB_FINAL).odb | revb-views
 	    $(call CLOCK_REPORT,$(REVB_FINAL).odb,$(REVB_CLOCK_DIR)/tight.txt)
 	grep '^FAIL clk_core at slow: insertion delay .* over 1.0' $(REVB_CLOCK_DIR)/tight.txt
 
+# The read-port clock gates on the round store (review rows P1 and P3): each port 1 clock edge
+# comes exactly at a read, the edge after it, a reset edge and every edge of scan shift. Copies of
+# the patched RTL must fail it: a gate that never closes, a read row that is not closed after a
+# read, one that a reset does not close, and a gate that scan does not open.
+REVB_GATE_DIR := $(REVB_DIR)/read_gate
+REVB_GATE_RTL := rre_clock_gate.sv rre_sram.sv rre_store.sv
+REVB_GATE_TIMEOUT := 300
+# $(call revb_gate_run,NAME,RTL FOLDER): the bench on that copy, passing only on its pass line
+revb_gate_run = mkdir -p $(REVB_GATE_DIR)/$(1) && \
+	timeout $(REVB_GATE_TIMEOUT) $(call SIM_RUN,tb_read_gate) $(CELL_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) \
+	    $(addprefix $(2)/,$(REVB_GATE_RTL)) revb/tb/tb_read_gate.sv > $(REVB_GATE_DIR)/$(1)/sim.log 2>&1 && \
+	grep '^read_gate: ' $(REVB_GATE_DIR)/$(1)/sim.log && grep -qx 'read_gate: PASS' $(REVB_GATE_DIR)/$(1)/sim.log
+# $(call revb_gate_break,NAME,FILE,PERL EDIT): a copy with FILE edited, which the bench must refuse
+# on mismatched clock edges, not on a crash
+revb_gate_break = mkdir -p $(REVB_GATE_DIR)/$(1)/rtl && \
+	cp $(addprefix $(REVB_SRC)/rtl/,$(REVB_GATE_RTL)) $(REVB_GATE_DIR)/$(1)/rtl/ && \
+	perl -0pi -e '$(3)' $(REVB_GATE_DIR)/$(1)/rtl/$(2) && \
+	! cmp -s $(REVB_SRC)/rtl/$(2) $(REVB_GATE_DIR)/$(1)/rtl/$(2) && \
+	! ( $(call revb_gate_run,$(1),$(REVB_GATE_DIR)/$(1)/rtl) ) && \
+	grep -Eq '^read_gate: .*, [1-9][0-9]* mismatches$$' $(REVB_GATE_DIR)/$(1)/sim.log && echo "refused: $(1)"
+
+.PHONY: revb-read-gate revb-read-gate-fails
+revb-read-gate: $(REVB_SRC)/rtl/applied revb/tb/tb_read_gate.sv
+	$(call revb_gate_run,rtl,$(REVB_SRC)/rtl)
+
+revb-read-gate-fails: $(REVB_SRC)/rtl/applied revb/tb/tb_read_gate.sv
+	$(call revb_gate_break,open,rre_sram.sv,s/\.enable  \(cs1 \| close1\)/.enable  (1\x27b1)/)
+	$(call revb_gate_break,no_close,rre_store.sv,s/assign read_close = read_pending \| /assign read_close = /)
+	$(call revb_gate_break,no_reset_close,rre_store.sv,s/assign read_close = read_pending \| \{8\{~rst_n\}\}/assign read_close = read_pending/)
+	$(call revb_gate_break,no_scan,rre_sram.sv,s/\.scan_en \(scan_en\)\x2c(\s+\.gclk    \(clk1\))/.scan_en (1\x27b0)\x2c$$1/)
+
 # CI: the revision's lock and design checks, and its bench, mutants and coverage on its own RTL
 .PHONY: ci-revb-bench
 ci-revb-bench: eco1-sources revb-rtl
