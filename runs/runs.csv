@@ -22,3 +22,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 024,2026-12-23,4ecbb2d,make signoff of releases 1.0 and 1.1 on a new machine (both SIGNOFF PASS); power breakdown,1.063,0.000,0.063,none,0,507892,43038
 025,2026-12-23,fce9a6f,revision B layout and sign-off with --record (SIGNOFF FAIL: clock-pin slew at tt),0.438,0.000,0.015,none (first and last route),0,528820,46752
 026,2026-12-23,ec46eb4,revision B layout with leaves of 30 and the register-pin slew limit (SIGNOFF PASS with --record),0.609,0.000,0.013,1 edge first route; none last,0,539638,46972
+027,2026-12-24,2ffb783,clean make signoff with --release (1.0 SIGNOFF PASS; 1.1 SIGNOFF PASS; 1.2 SIGNOFF PASS),0.609,0.000,0.013,1 edge first route; none last,0,539638,46972
