@@ -34,7 +34,7 @@ wires, as in 1.0; stopping it 0.1 ns early left the pair 0.69 ns apart on the fi
 *Hold.* No stage repairs hold before the routed, extracted layout. The last two stages run one
 corner a session: setup, electrical limits, hold and power recovery at the slow corner, then
 hold at the fast corner. With both corners in one session, hold repair placed about 1,500
-buffers that no sign-off corner needs; laypnr's hold repair also pads ends that already meet its
+buffers that no sign-off corner needs; the place-and-route tool's hold repair also pads ends that already meet its
 margin unless told not to (``tools/README.rst``). 34 hold buffers are placed, 33 of them needed.
 
 *Placement and routing.* Density 0.38 (1.0: 0.35); 0.42 and 0.5 gave a little less wire but
