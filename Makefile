@@ -36,9 +36,11 @@ SRAM_LIB := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEW_DIR)/$(SRAM).lef
 CELL_LEF := $(VIEW_DIR)/sky130_fd_sc_hd.lef
 
-FUNC_SDC := constraints/beas_rre_func.sdc
-SHIFT_SDC := constraints/beas_rre_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/beas_rre_common.sdc
+# A grade with other clocks keeps the same three files in a folder of its own (SDC_DIR).
+SDC_DIR ?= constraints
+FUNC_SDC := $(SDC_DIR)/beas_rre_func.sdc
+SHIFT_SDC := $(SDC_DIR)/beas_rre_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(SDC_DIR)/beas_rre_common.sdc
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl flow/report.tcl
 VIEWS := $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF)
@@ -242,9 +244,9 @@ $(eval $(call view_liberty,fast,$(call view_library,$(CELL_LIB_FAST))))
 # each mode's constraints with the port budgets resolved on the final layout at all three corners
 VIEW_MODE_SDCS := $(VIEW_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DB) $(VIEW_SPEFS) $(HANDOFF_DIR)/$(TOP).v constraints/$(TOP)_%.sdc $(SDC_FILES) \
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DB) $(VIEW_SPEFS) $(HANDOFF_DIR)/$(TOP).v $(SDC_DIR)/$(TOP)_%.sdc $(SDC_FILES) \
 	    flow/views.tcl $(VIEWS)
-	VIEW_PART=constraints VIEW_MODE=$* VIEW_OUT=$(HANDOFF_DIR) VIEW_SDC=constraints/$(TOP)_$*.sdc \
+	VIEW_PART=constraints VIEW_MODE=$* VIEW_OUT=$(HANDOFF_DIR) VIEW_SDC=$(SDC_DIR)/$(TOP)_$*.sdc \
 	VIEW_SPEF_STEM=$(HANDOFF_DIR)/$(TOP) FLOW_IN=$(HANDOFF_DB) $(call VIEW_RUN,sdc_$*,$@)
 	$(VIEW_CHECK) sdc $@ --netlist $(HANDOFF_DIR)/$(TOP).v || { rm -f $@; exit 1; }
 
@@ -319,7 +321,7 @@ HOLD_SPEF_STEM ?= $(HANDOFF_DIR)/$(TOP)
 HOLD_MODES := func shift
 HOLD_BUFFERS = { mkdir -p $(dir $(2)); for mode in $(4); do \
 	  rm -f $(2)_$$mode.data; \
-	  REPORT_DB=$(HOLD_DB) REPORT_SPEF_STEM=$(1) REPORT_MODE=$$mode REPORT_SDC=constraints/$(TOP)_$$mode.sdc \
+	  REPORT_DB=$(HOLD_DB) REPORT_SPEF_STEM=$(1) REPORT_MODE=$$mode REPORT_SDC=$(SDC_DIR)/$(TOP)_$$mode.sdc \
 	  REPORT_DATA_STEM=$(2) $(PNR) -log $(2)_$$mode.log scripts/hold_buffers.tcl > /dev/null 2>&1; \
 	done; \
 	REPORT_MODES="$(4)" REPORT_DATA_STEM=$(2) REPORT_OUT=$(3) \
@@ -674,3 +676,4 @@ picture-eco1: $(ECO1_DIR)/beas_rre_eco1.png
 $(ECO1_DIR)/beas_rre_eco1.png: $(ECO1_DIR)/6_final.odb scripts/eco_picture.py
 	python3 scripts/eco_picture.py --start $(STAGE_DIR)/6_final.def --final $(ECO1_DIR)/6_final.def \
 	    --lef $(SRAM_LEF) --out $@
+include flow/f83.mk

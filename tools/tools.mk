@@ -18,6 +18,7 @@ PNR_HOOK := $(abspath tools/pnr_hook.tcl)
 
 # equivalence of a netlist against the RTL
 EQUIV = tools/equiv.sh
+EQUIV_RTL_PAIR = tools/equiv_rtl.sh
 
 # simulation
 SIM = $(POPPY) sim

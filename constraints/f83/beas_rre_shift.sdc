@@ -1,0 +1,1 @@
+../beas_rre_shift.sdc

@@ -1,0 +1,1 @@
+../revb/eco.tcl
