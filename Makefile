@@ -36,11 +36,14 @@ SRAM_LIB := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEW_DIR)/$(SRAM).lef
 CELL_LEF := $(VIEW_DIR)/sky130_fd_sc_hd.lef
 
-# A grade with other clocks keeps the same three files in a folder of its own (SDC_DIR).
-SDC_DIR ?= constraints
-FUNC_SDC := $(SDC_DIR)/beas_rre_func.sdc
-SHIFT_SDC := $(SDC_DIR)/beas_rre_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(SDC_DIR)/beas_rre_common.sdc
+FUNC_SDC := constraints/beas_rre_func.sdc
+SHIFT_SDC := constraints/beas_rre_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/beas_rre_common.sdc
+
+# The views and reports of a final layout read its mode constraints from here. A grade with other
+# clocks keeps the same three files in a folder of its own and names it, for these rules alone.
+MODE_SDC_DIR ?= constraints
+MODE_SDC_FILES = $(MODE_SDC_DIR)/beas_rre_func.sdc $(MODE_SDC_DIR)/beas_rre_shift.sdc $(MODE_SDC_DIR)/beas_rre_common.sdc
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/scan_stitch.tcl flow/report.tcl
 VIEWS := $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF)
@@ -199,9 +202,9 @@ VIEW_SDC := $(HANDOFF_WORK)/sdc/beas_rre_func.sdc
 VIEW_CHECK := python3 scripts/check_views.py
 VIEW_RUN = $(PNR) -log $(HANDOFF_WORK)/$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1).log; rm -f $(2); exit 1; }
 
-$(VIEW_SDC): $(SDC_FILES)
+$(VIEW_SDC): $(MODE_SDC_FILES)
 	mkdir -p $(dir $@)
-	cp $(SDC_FILES) $(dir $@)
+	cp $(MODE_SDC_FILES) $(dir $@)
 	sed -i '/^set_driving_cell/d' $(dir $@)beas_rre_common.sdc
 	! grep -q set_driving_cell $(dir $@)*.sdc
 
@@ -244,9 +247,9 @@ $(eval $(call view_liberty,fast,$(call view_library,$(CELL_LIB_FAST))))
 # each mode's constraints with the port budgets resolved on the final layout at all three corners
 VIEW_MODE_SDCS := $(VIEW_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DB) $(VIEW_SPEFS) $(HANDOFF_DIR)/$(TOP).v $(SDC_DIR)/$(TOP)_%.sdc $(SDC_FILES) \
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DB) $(VIEW_SPEFS) $(HANDOFF_DIR)/$(TOP).v $(MODE_SDC_DIR)/$(TOP)_%.sdc $(MODE_SDC_FILES) \
 	    flow/views.tcl $(VIEWS)
-	VIEW_PART=constraints VIEW_MODE=$* VIEW_OUT=$(HANDOFF_DIR) VIEW_SDC=$(SDC_DIR)/$(TOP)_$*.sdc \
+	VIEW_PART=constraints VIEW_MODE=$* VIEW_OUT=$(HANDOFF_DIR) VIEW_SDC=$(MODE_SDC_DIR)/$(TOP)_$*.sdc \
 	VIEW_SPEF_STEM=$(HANDOFF_DIR)/$(TOP) FLOW_IN=$(HANDOFF_DB) $(call VIEW_RUN,sdc_$*,$@)
 	$(VIEW_CHECK) sdc $@ --netlist $(HANDOFF_DIR)/$(TOP).v || { rm -f $@; exit 1; }
 
@@ -321,14 +324,14 @@ HOLD_SPEF_STEM ?= $(HANDOFF_DIR)/$(TOP)
 HOLD_MODES := func shift
 HOLD_BUFFERS = { mkdir -p $(dir $(2)); for mode in $(4); do \
 	  rm -f $(2)_$$mode.data; \
-	  REPORT_DB=$(HOLD_DB) REPORT_SPEF_STEM=$(1) REPORT_MODE=$$mode REPORT_SDC=$(SDC_DIR)/$(TOP)_$$mode.sdc \
+	  REPORT_DB=$(HOLD_DB) REPORT_SPEF_STEM=$(1) REPORT_MODE=$$mode REPORT_SDC=$(MODE_SDC_DIR)/$(TOP)_$$mode.sdc \
 	  REPORT_DATA_STEM=$(2) $(PNR) -log $(2)_$$mode.log scripts/hold_buffers.tcl > /dev/null 2>&1; \
 	done; \
 	REPORT_MODES="$(4)" REPORT_DATA_STEM=$(2) REPORT_OUT=$(3) \
 	$(PNR) -log $(2).log scripts/hold_buffers.tcl > /dev/null 2>&1; }
 
 $(HOLD_REPORT): $(HOLD_DB) $(HOLD_SPEF_STEM)_slow.spef $(HOLD_SPEF_STEM)_typical.spef $(HOLD_SPEF_STEM)_fast.spef \
-	    $(SDC_FILES) scripts/hold_buffers.tcl
+	    $(MODE_SDC_FILES) scripts/hold_buffers.tcl
 	$(call HOLD_BUFFERS,$(HOLD_SPEF_STEM),$(basename $@),$@.tmp,$(HOLD_MODES)) || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
@@ -353,11 +356,11 @@ SRAM_PINS_REPORT := $(FLOW_DIR)/reports/sram_pins.txt
 SRAM_PINS_DB ?= $(STAGE_DIR)/6_final.odb
 SRAM_PINS_SPEF_STEM ?= $(HANDOFF_DIR)/$(TOP)
 SRAM_SLEW_LIMIT ?= 0.5
-SRAM_PINS = REPORT_DB=$(SRAM_PINS_DB) REPORT_SPEF_STEM=$(1) REPORT_LIMIT=$(2) REPORT_OUT=$(3) \
+SRAM_PINS = FUNC_SDC=$(MODE_SDC_DIR)/beas_rre_func.sdc REPORT_DB=$(SRAM_PINS_DB) REPORT_SPEF_STEM=$(1) REPORT_LIMIT=$(2) REPORT_OUT=$(3) \
 	$(PNR) -log $(basename $(3:.tmp=)).log scripts/sram_pins.tcl > /dev/null 2>&1
 
 $(SRAM_PINS_REPORT): $(SRAM_PINS_DB) $(SRAM_PINS_SPEF_STEM)_slow.spef $(SRAM_PINS_SPEF_STEM)_fast.spef \
-	    $(SDC_FILES) scripts/sram_pins.tcl
+	    $(MODE_SDC_FILES) scripts/sram_pins.tcl
 	mkdir -p $(dir $@)
 	$(call SRAM_PINS,$(SRAM_PINS_SPEF_STEM),$(SRAM_SLEW_LIMIT),$@.tmp) || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@

@@ -92,3 +92,97 @@ f83-grt: $(F83_DIR)/5_1_grt.odb
 f83-route: $(F83_DIR)/5_3_fill.odb
 f83-layout: $(F83_DIR)/6_final.odb
 f83-gds: $(F83_DIR)/6_final.gds
+
+# Release 1.2's final layout timed against this grade's functional constraints at the slow corner, on
+# its extracted parasitics, before any layout of the grade: failing endpoints by unit and path class.
+F83_MEASURE := $(F83_REPORTS)/measure
+
+.PHONY: f83-measure
+f83-measure: scripts/retime_measure.tcl scripts/path_classes.py $(F83_SDC_FILES) | revb-views
+	mkdir -p $(F83_MEASURE)
+	REPORT_DB=$(REVB_FINAL).odb REPORT_SDC=$(F83_SDC_DIR)/beas_rre_func.sdc REPORT_SPEF=$(REVB_HANDOFF)/$(TOP)_slow.spef \
+	REPORT_CORNER=slow REPORT_DIR=$(F83_MEASURE) \
+	$(PNR) -log $(F83_MEASURE)/measure.log scripts/retime_measure.tcl > /dev/null 2>&1 || { tail -20 $(F83_MEASURE)/measure.log; exit 1; }
+	python3 scripts/path_classes.py $(F83_MEASURE)/paths.txt --more $(F83_MEASURE)/classes.txt > $(F83_MEASURE)/classes_table.txt
+	cat $(F83_MEASURE)/summary.txt $(F83_MEASURE)/classes_table.txt
+
+# The layout's own reports and checks on the final layout of the grade, through the variables of
+# their rules, with the grade's constraints. Its hand-off views go to its own folder and give the
+# reports their parasitics.
+F83_FINAL := $(F83_DIR)/6_final
+F83_HANDOFF := $(F83_DIR)/handoff
+F83_REPORT_VARS = MODE_SDC_DIR=$(F83_SDC_DIR) \
+	HANDOFF_DB=$(F83_FINAL).odb HANDOFF_DIR=$(F83_HANDOFF) HANDOFF_WORK=$(F83_FLOW)/handoff \
+	HANDOFF_GDS=$(F83_FINAL).gds \
+	HOLD_DB=$(F83_FINAL).odb HOLD_SPEF_STEM=$(F83_HANDOFF)/$(TOP) HOLD_REPORT=$(F83_REPORTS)/hold_buffers.txt \
+	SRAM_PINS_DB=$(F83_FINAL).odb SRAM_PINS_SPEF_STEM=$(F83_HANDOFF)/$(TOP) SRAM_PINS_REPORT=$(F83_REPORTS)/sram_pins.txt \
+	SCAN_NETLIST=$(F83_FINAL).v STITCH_LOG=$(F83_FLOW)/3_place.log DFT_DIR=$(F83_DIR)/dft \
+	EQUIV_FINAL_DB=$(F83_FINAL).odb EQUIV_FINAL_DIR=$(F83_FLOW)/equiv_final EQUIV_FINAL_RTL="$(REVB_RTL_FILES)"
+
+F83_CHECK_TARGETS := $(REVB_GENERIC_CHECKS:%=f83-%)
+
+.PHONY: f83 f83-views f83-checks handoff-f83 handoff-f83-commit $(F83_CHECK_TARGETS)
+$(F83_CHECK_TARGETS): f83-%: $(F83_FINAL).odb $(REVB_SRC)/rtl/applied
+	mkdir -p $(F83_REPORTS)
+	REPORT_SPARE_PCT=$(REVB_SPARE_HOLD_PCT) $(MAKE) --no-print-directory $* $(F83_REPORT_VARS)
+
+f83-views: $(F83_FINAL).gds
+	$(MAKE) --no-print-directory handoff $(F83_REPORT_VARS)
+
+handoff-f83: f83-views
+
+handoff-f83-commit: f83-views
+	$(MAKE) --no-print-directory handoff-commit COMMITTED_VIEWS=views/f83 $(F83_REPORT_VARS)
+
+# Clock skew and insertion delay after the tree on estimated wires, and on the final layout with the
+# views' extracted wires, against the grade's limit of 3.5 ns at the slow corner
+F83_INSERTION_LIMIT := 3.50
+F83_CLOCK_DIR := $(F83_REPORTS)/clock
+
+.PHONY: f83-clock-report f83-clock-pair f83-utilization f83-reset-crossings-final f83-picture
+f83-clock-report: $(F83_DIR)/4_cts.odb scripts/clock_report.tcl $(LAYER_RC) | f83-views
+	mkdir -p $(F83_CLOCK_DIR)
+	FUNC_SDC=$(F83_SDC_DIR)/beas_rre_func.sdc $(call CLOCK_REPORT,$(F83_DIR)/4_cts.odb,$(F83_CLOCK_DIR)/tree.txt) \
+	    || { cat $(F83_CLOCK_DIR)/tree.txt; exit 1; }
+	FUNC_SDC=$(F83_SDC_DIR)/beas_rre_func.sdc REPORT_INSERTION_LIMIT=$(F83_INSERTION_LIMIT) REPORT_SPEF_STEM=$(F83_HANDOFF)/$(TOP) \
+	    $(call CLOCK_REPORT,$(F83_FINAL).odb,$(F83_CLOCK_DIR)/final.txt) || { cat $(F83_CLOCK_DIR)/final.txt; exit 1; }
+	cat $(F83_CLOCK_DIR)/tree.txt $(F83_CLOCK_DIR)/final.txt
+
+# window for clk_cfg's edge at the pins against clk_core's, one corner a session
+f83-clock-pair: $(F83_FINAL).odb scripts/clock_pair.tcl | f83-views
+	mkdir -p $(F83_CLOCK_DIR)
+	status=0; for corner in slow typical fast; do \
+	  FUNC_SDC=$(F83_SDC_DIR)/beas_rre_func.sdc REPORT_DB=$(F83_FINAL).odb REPORT_SPEF_STEM=$(F83_HANDOFF)/$(TOP) \
+	  REPORT_CORNER=$$corner REPORT_OUT=$(F83_CLOCK_DIR)/pair_$$corner.txt \
+	  $(PNR) -log $(F83_CLOCK_DIR)/pair_$$corner.log scripts/clock_pair.tcl > /dev/null 2>&1 || status=1; \
+	  cat $(F83_CLOCK_DIR)/pair_$$corner.txt; \
+	done; test $$status -eq 0
+
+f83-reset-crossings-final: $(F83_FINAL).odb $(SRAM_LIB) $(REVB_RESET_TABLE)
+	$(subst constraints/reset_crossings.tsv,$(REVB_RESET_TABLE),$(RESET_CROSSINGS)) --netlist $(F83_FINAL).v \
+	    --report $(F83_REPORTS)/reset_crossings/final.txt
+
+f83-utilization: $(F83_FINAL).odb
+	$(UTILIZATION) --lef $(CELL_LEF) $(SRAM_LEF) --def place=$(F83_DIR)/3_place.def cts=$(F83_DIR)/4_cts.def \
+	    route=$(F83_DIR)/5_2_route.def final=$(F83_FINAL).def | tee $(F83_REPORTS)/utilization.txt
+
+f83-checks: $(F83_FINAL).odb
+	$(MAKE) -k --no-print-directory $(F83_CHECK_TARGETS) f83-clock-report f83-clock-pair f83-utilization \
+	    f83-reset-crossings-final; \
+	    echo $$? > $(F83_FLOW)/checks.status
+	@test "$$(cat $(F83_FLOW)/checks.status)" = 0
+
+f83: eco1-sources revb-rtl f83-gds f83-views f83-checks
+
+# CI: the grade's lock and design checks, and the released bench once at 12.019 ns on its RTL, which is
+# release 1.2's; mutants and coverage on that RTL are release 1.2's runs (ci-revb-bench).
+.PHONY: ci-f83-bench
+ci-f83-bench: eco1-sources revb-rtl
+	signoff run signoff/beas_rre_f83.toml --only lock,design,bench --out build/signoff/ci-f83-bench -j $(CI_BENCH_JOBS)
+
+# picture of the final layout, small enough for a run record and the README
+f83-picture: $(F83_DIR)/beas_rre_f83.png
+$(F83_DIR)/beas_rre_f83.png: $(F83_FINAL).odb flow/picture_route.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(F83_FINAL).def FLOW_PNG=$@ FLOW_PNG_WIDTH=720 \
+	openroad -no_init -no_splash -exit flow/picture_route.tcl > $(F83_FLOW)/picture_route.log 2>&1 \
+	    || { tail -20 $(F83_FLOW)/picture_route.log; exit 1; }
