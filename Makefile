@@ -513,8 +513,9 @@ SIGNOFF_CONFIG := signoff/beas_rre.toml
 # CI_BENCH_JOBS workers, the layout stages with THREADS.
 CI_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
-CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench revb-read-gate revb-read-gate-fails ci-model ci-flow \
-	equiv-place ci-early reset-crossings reset-crossings-fails
+CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench ci-f83-bench revb-read-gate revb-read-gate-fails \
+	peak-magnitude peak-magnitude-fails peak-sum-mutant peak-sum-mutant-fails rst-rx-last rst-rx-last-fails \
+	ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
@@ -680,3 +681,5 @@ $(ECO1_DIR)/beas_rre_eco1.png: $(ECO1_DIR)/6_final.odb scripts/eco_picture.py
 	python3 scripts/eco_picture.py --start $(STAGE_DIR)/6_final.def --final $(ECO1_DIR)/6_final.def \
 	    --lef $(SRAM_LEF) --out $@
 include flow/f83.mk
+include flow/peak_test.mk
+include flow/rst_rx_test.mk

@@ -233,8 +233,18 @@ README lists the row as open.
        cancelled by the synchronized reset". Bench run ``rst_rx``:
        ``rst_rx_n`` in each cycle around the last tap either drops the round
        and counts it once or lets it be taken whole, changing once along the
-       sweep, and a reset after the last tap was taken drops it. The
-       uncounted drop on the very edge is not simulated.
+       sweep, and a reset after the last tap was taken drops it.
+       ``make rst-rx-last`` (release 1.2's RTL): ``rst_rx_n`` on, just
+       before and after the clk_rx edge that takes tap 2,047 and the
+       clk_core edge on which the ingest takes it. The round on the very
+       edge is dropped and counted once in ``DROP_COUNT``, with
+       ``EVENTS.dropped`` and ``irq``; one edge later it is taken whole. An
+       uncounted drop needs the tap counter to see the take and the
+       three-cycle wait not to see it. These are clk_core flops behind the
+       same synchronized reset, so the zero-delay run cannot split them; a
+       copy with the wait forced clear shows that such a split would drop
+       the round with no sign. ``make rst-rx-last-fails`` shows the bench
+       refusing three broken copies.
    * - E1
      - Two tags at lags 0 and 2 of slot s+1, of 0.5 and 1.0 in opposite
        phase, sum to a correlation that peaks at lag 127 of slot s (m(127)
