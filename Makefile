@@ -515,6 +515,7 @@ CI_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
 CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench ci-f83-bench revb-read-gate revb-read-gate-fails \
 	peak-magnitude peak-magnitude-fails peak-sum-mutant peak-sum-mutant-fails rst-rx-last rst-rx-last-fails \
+	survivor-tests survivor-tests-fails survivor-mutants \
 	ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
 
 ci:
@@ -683,3 +684,4 @@ $(ECO1_DIR)/beas_rre_eco1.png: $(ECO1_DIR)/6_final.odb scripts/eco_picture.py
 include flow/f83.mk
 include flow/peak_test.mk
 include flow/rst_rx_test.mk
+include flow/survivor_tests.mk
