@@ -186,3 +186,18 @@ $(F83_DIR)/beas_rre_f83.png: $(F83_FINAL).odb flow/picture_route.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(F83_FINAL).def FLOW_PNG=$@ FLOW_PNG_WIDTH=720 \
 	openroad -no_init -no_splash -exit flow/picture_route.tcl > $(F83_FLOW)/picture_route.log 2>&1 \
 	    || { tail -20 $(F83_FLOW)/picture_route.log; exit 1; }
+
+# Figures of this layout for its run record: sign-off's figures and worst paths, the router's final
+# tables, the clock trees on typical parasitics, the clock report and the hold buffers.
+F83_RECORD := $(F83_REPORTS)/record
+
+.PHONY: f83-record
+f83-record: scripts/run_record.py scripts/clock_tree.tcl | f83-views
+	mkdir -p $(F83_RECORD)
+	FUNC_SDC=$(F83_SDC_DIR)/beas_rre_func.sdc REPORT_DB=$(F83_FINAL).odb REPORT_SPEF=$(F83_HANDOFF)/$(TOP)_typical.spef \
+	REPORT_OUT=$(F83_RECORD)/clock_tree.txt $(PNR) -log $(F83_RECORD)/clock_tree.log scripts/clock_tree.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(F83_RECORD)/clock_tree.log; exit 1; }
+	python3 scripts/run_record.py --signoff build/signoff/beas_rre_f83 --grt-log $(F83_FLOW)/5_1_grt.log \
+	    --clock $(F83_CLOCK_DIR)/final.txt --tree $(F83_RECORD)/clock_tree.txt --hold $(F83_REPORTS)/hold_buffers.txt \
+	    > $(F83_RECORD)/figures.txt
+	cat $(F83_RECORD)/figures.txt

@@ -1,6 +1,10 @@
 include = ["signoff/beas_rre.limits.toml", "signoff/beas_rre_block.toml"]
 design = "design.json"
 
+# the mode constraints of the 75 MHz releases
+[vars]
+sdc_dir = "constraints"
+
 [files]
 synth = "build/beas_rre/1_synth.v"
 def = "build/beas_rre/6_final.def"

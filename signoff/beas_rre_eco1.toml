@@ -1,6 +1,10 @@
 include = ["signoff/beas_rre_eco1.limits.toml", "signoff/beas_rre_block.toml"]
 design = "eco/design.json"
 
+# the mode constraints of the 75 MHz releases
+[vars]
+sdc_dir = "constraints"
+
 # the patched RTL synthesized anew, and the released layout with the patch
 [files]
 synth = "build/eco1/1_synth.v"

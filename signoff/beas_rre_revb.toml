@@ -1,6 +1,10 @@
 include = ["signoff/beas_rre_revb.limits.toml", "signoff/beas_rre_block.toml"]
 design = "revb/design.json"
 
+# the mode constraints of the 75 MHz releases
+[vars]
+sdc_dir = "constraints"
+
 # release 1.1's RTL, synthesized and laid out anew
 [files]
 synth = "build/revb/1_synth.v"
