@@ -8,6 +8,10 @@ source [file join [file dirname [info script]] .. revb settings.tcl]
 # flops at 75 MHz, so synthesis aims a little further than the layout needs.
 
 # placement
+# Run 029's last global route left two met2 gcell edges in the peak unit over their share, from
+# the wires of its history and magnitude registers, at a cell density of only 0.40 there.
+# Spreading the whole engine a little gives those wires room.
+set place(density) 0.36
 # Release 1.2 sized down every cell with more than 0.5 ns of setup slack here. On its own final
 # layout at 12.019 ns the lane products then miss by 0.67 ns through fa_1 chains, so at this
 # period only cells with a full nanosecond to spare are sized down before the tree and the
