@@ -1,4 +1,4 @@
-# Placement of beas_rre at 83.2 MHz: release 1.2's, with the placer's routability target
+# Placement of beas_rre at 83.2 MHz: release 1.2's, with global routing's kept-back shares
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
@@ -6,8 +6,11 @@ source [file join [file dirname [info script]] .. scan_stitch.tcl]
 load_stage
 dont_use_cells
 
+foreach {layer adjustment} $grt(adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -density $place(density) -pad_left $place(pad_left) -pad_right $place(pad_right) \
-    -random_seed $place(seed) -routability_driven -routability_target_rc_metric $place(routability_target)
+    -random_seed $place(seed) -routability_driven
 
 stitch_chains
 

@@ -11,10 +11,11 @@ source [file join [file dirname [info script]] .. revb settings.tcl]
 # placement
 # Run 029's last global route left two met2 gcell edges in the peak unit over their share, from
 # the wires of its history and magnitude registers, at a cell density of only 0.40 there. The
-# placer swells cells where its own look at the routes finds demand over this share of capacity,
-# 1.0 by default; at 0.9 it makes room there before the router does. A lower density overall
-# (run 030) cleared the edges but lengthened the clock tree.
-set place(routability_target) 0.9
+# placer judged routes against every track, while the router keeps back grt(adjustments) for
+# detailed routing. Here the placer keeps back the same shares, so that it makes room where the
+# router will be short. A lower density overall (run 030) and a lower routability target (run
+# 031) cleared the edges too, but spread the engine and lengthened the clock tree.
+
 # Release 1.2 sized down every cell with more than 0.5 ns of setup slack here. On its own final
 # layout at 12.019 ns the lane products then miss by 0.67 ns through fa_1 chains, so at this
 # period only cells with a full nanosecond to spare are sized down before the tree and the
