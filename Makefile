@@ -490,10 +490,13 @@ signoff: $(STAGE_DIR)/6_final.gds handoff
 	signoff run signoff/beas_rre_eco1.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/eco1_signoff.status
 	$(MAKE) -k --no-print-directory revb; echo $$? > $(FLOW_DIR)/revb_own_checks.status
 	signoff run signoff/beas_rre_revb.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/revb_signoff.status
+	$(MAKE) -k --no-print-directory f83; echo $$? > $(FLOW_DIR)/f83_own_checks.status
+	signoff run signoff/beas_rre_f83.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/f83_signoff.status
 	@echo "release 1.0: own checks exit $$(cat $(FLOW_DIR)/own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/signoff.status)"
 	@echo "release 1.1: own checks exit $$(cat $(FLOW_DIR)/eco1_own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/eco1_signoff.status)"
 	@echo "release 1.2: own checks exit $$(cat $(FLOW_DIR)/revb_own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/revb_signoff.status)"
-	@test "$$(cat $(FLOW_DIR)/own_checks.status)$$(cat $(FLOW_DIR)/signoff.status)$$(cat $(FLOW_DIR)/eco1_own_checks.status)$$(cat $(FLOW_DIR)/eco1_signoff.status)$$(cat $(FLOW_DIR)/revb_own_checks.status)$$(cat $(FLOW_DIR)/revb_signoff.status)" = 000000
+	@echo "release 1.3: own checks exit $$(cat $(FLOW_DIR)/f83_own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/f83_signoff.status)"
+	@test "$$(cat $(FLOW_DIR)/own_checks.status)$$(cat $(FLOW_DIR)/signoff.status)$$(cat $(FLOW_DIR)/eco1_own_checks.status)$$(cat $(FLOW_DIR)/eco1_signoff.status)$$(cat $(FLOW_DIR)/revb_own_checks.status)$$(cat $(FLOW_DIR)/revb_signoff.status)$$(cat $(FLOW_DIR)/f83_own_checks.status)$$(cat $(FLOW_DIR)/f83_signoff.status)" = 00000000
 
 # floorplan targets on the placed design, and a turned macro and a grown die that the check must refuse
 check-floorplan: $(STAGE_DIR)/3_place.odb

@@ -29,6 +29,21 @@ beas_rre_eco1,setup_slack_ns,0.164755
 beas_rre_eco1,synth_cells,40588
 beas_rre_eco1,timed_endpoints,41477
 beas_rre_eco1,wire_length_um,3.57394e+06
+beas_rre_f83,bench_round_cycles,17241
+beas_rre_f83,bench_slot_cycles,1078
+beas_rre_f83,cell_area_um2,546330
+beas_rre_f83,core_area_um2,6.07734e+06
+beas_rre_f83,die_area_um2,6.18342e+06
+beas_rre_f83,excepted_endpoints,1942
+beas_rre_f83,exceptions,8
+beas_rre_f83,hold_slack_ns,0.014307
+beas_rre_f83,max_delays_ns,112.083
+beas_rre_f83,period_ns,12.019
+beas_rre_f83,power_mw,108.043
+beas_rre_f83,setup_slack_ns,0.929099
+beas_rre_f83,synth_cells,42109
+beas_rre_f83,timed_endpoints,41493
+beas_rre_f83,wire_length_um,3.33953e+06
 beas_rre_revb,bench_round_cycles,17241
 beas_rre_revb,bench_slot_cycles,1078
 beas_rre_revb,cell_area_um2,539638
