@@ -23,3 +23,8 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 025,2026-12-23,fce9a6f,revision B layout and sign-off with --record (SIGNOFF FAIL: clock-pin slew at tt),0.438,0.000,0.015,none (first and last route),0,528820,46752
 026,2026-12-23,ec46eb4,revision B layout with leaves of 30 and the register-pin slew limit (SIGNOFF PASS with --record),0.609,0.000,0.013,1 edge first route; none last,0,539638,46972
 027,2026-12-24,2ffb783,clean make signoff with --release (1.0 SIGNOFF PASS; 1.1 SIGNOFF PASS; 1.2 SIGNOFF PASS),0.609,0.000,0.013,1 edge first route; none last,0,539638,46972
+028,2026-12-24,c3e4d06,release 1.2's final layout timed at 83.2 MHz (measurement),-0.669,-49.967,0.158 (ss),not routed anew,0,539638,46972
+029,2026-12-24,c3e4d06,first 83.2 MHz layout and sign-off (SIGNOFF FAIL: no views committed; no record row),0.652,0.000,0.013,none first; 2 edges last,0,549174,47472
+030,2026-12-24,6f1c185,83.2 MHz layout at density 0.36 (flow and own checks; not signed off),0.298 (flow),0.000,0.014 (flow),none (first and last route),0,not measured,not measured
+031,2026-12-24,8cde663,83.2 MHz layout with routability target 0.9 (flow and own checks; not signed off),0.831 (flow),0.000,0.011 (flow),none (first and last route),0,not measured,not measured
+032,2026-12-24,43a44d3,83.2 MHz grade: placer keeps back the router's shares (SIGNOFF PASS with --record),0.929,0.000,0.014,none (first and last route),0,546330,47470
