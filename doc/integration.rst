@@ -11,6 +11,12 @@ interface*, and the behaviour in *beas-rre specification*.
 Views
 -----
 
+Release 1.3 is the 83.2 MHz grade, level ``beas_rre_f83``: release 1.2's function laid out
+anew for ``clk_core`` at 12.019 ns, with the same outline, ports, pin shapes, pin order and power
+feed. ``make handoff-f83`` builds its views into ``build/f83/handoff/``, with its mode SDC files
+written from ``constraints/f83/``, and ``make handoff-f83-commit`` copies its LEF and Liberty
+files into ``views/f83/``. Section *The 83.2 MHz grade* gives its clocks and figures.
+
 Release 1.2 (revision B) is release 1.1's function in a new layout, with
 the same outline, ports, pin shapes, pin order and power feed as releases 1.0
 and 1.1. ``make handoff-revb`` builds its views into ``build/revb/handoff/``,
@@ -144,6 +150,50 @@ paths a late one. Inside the block the clock trees reach the registers
 3.48 ns after the pins at most (``clk_core``, slow corner), with
 0.26 ns of skew within ``clk_core``. ``clk_rx`` and ``clk_fab`` may have any
 frequency up to their stated one and any phase.
+
+The 83.2 MHz grade
+------------------
+
+Release 1.3 serves the SoC's faster grade, whose PLL runs at 499.2 MHz divided by 6. Only
+``clk_core`` and ``clk_cfg`` change. The port budgets keep their values in ns, so the block
+keeps less of each period for itself than at 75 MHz.
+
+================ ========== ============ ==============================================
+clock            period     setup unc.   what the SoC provides
+================ ========== ============ ==============================================
+``clk_core``     12.019 ns  0.361 ns     PLL output divided by 6, at the north edge
+``clk_cfg``      24.038 ns  0.721 ns     ``clk_core`` divided by 2, edges aligned
+``clk_rx``       16.026 ns  0.481 ns     as in release 1.2
+``clk_fab``      20.000 ns  0.600 ns     as in release 1.2
+================ ========== ============ ==============================================
+
+Hold uncertainty is 50 ps on every clock, and scan shift runs at 25 MHz as before. The mean
+latencies at the pins and the ``clk_cfg`` window of this layout (``make f83-clock-report`` and
+``make f83-clock-pair``, run 032) are:
+
+======== ============== ============== ============== ============== =============================
+corner   ``clk_core``   ``clk_cfg``    ``clk_rx``     ``clk_fab``    ``clk_cfg`` window
+======== ============== ============== ============== ============== =============================
+slow     3.127 ns       2.945 ns       1.789 ns       1.692 ns       0.345 ns early, 0.911 ns late
+typical  1.734 ns       1.617 ns       0.971 ns       0.937 ns       0.099 ns early, 0.416 ns late
+fast     1.152 ns       1.084 ns       0.639 ns       0.625 ns       0.038 ns early, 0.215 ns late
+======== ============== ============== ============== ============== =============================
+
+``clk_core`` reaches its registers between 3.004 and 3.386 ns after its pin at the slow corner
+(0.382 ns of skew). ``clk_cfg`` arrives 0.07 to 0.18 ns ahead of ``clk_core`` inside, so the
+SoC may let ``clk_cfg`` reach its pin at most 38 ps before ``clk_core``'s edge at the fast
+corner, against 94 ps in release 1.2. A ``clk_cfg`` that arrives a little late is the safe side.
+
+The port budgets are those of section *Port budgets*, in the same ns. The worst port path has
+0.49 ns to spare against the 6.0 ns output budget of ``m_res_*`` on release 1.2's layout at
+the new period (run 028), and sign-off's ``slack`` check passes every port on run 032's layout.
+
+The workload draws 108.04 mW at the typical corner at 83.2 MHz (run 032, sign-off ``power``,
+an estimate, since each SRAM is taken at 5 mW), against 100.80 mW for release 1.2 at 75 MHz. A
+round takes 17,241 ``clk_core`` cycles as before, which are 207.2 us at 83.2 MHz, and the
+longest bench slot 1,095 cycles (13.2 us). Setup has 0.929 ns to spare at ss and hold 0.014 ns
+at ff. The static drop is 0.30% on the worst rail, an estimate. The 42 hold buffers are all
+needed at the fast or typical corner, 0.03% of the cell area.
 
 Resets
 ------
