@@ -28,3 +28,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 030,2026-12-24,6f1c185,83.2 MHz layout at density 0.36 (flow and own checks; not signed off),0.298 (flow),0.000,0.014 (flow),none (first and last route),0,not measured,not measured
 031,2026-12-24,8cde663,83.2 MHz layout with routability target 0.9 (flow and own checks; not signed off),0.831 (flow),0.000,0.011 (flow),none (first and last route),0,not measured,not measured
 032,2026-12-24,43a44d3,83.2 MHz grade: placer keeps back the router's shares (SIGNOFF PASS with --record),0.929,0.000,0.014,none (first and last route),0,546330,47470
+033,2026-12-24,e61aa52,clean make signoff with --release (1.0; 1.1; 1.2; 1.3 SIGNOFF PASS),0.929,0.000,0.014,none (first and last route),0,546330,47470
