@@ -361,3 +361,74 @@ The rule has limits that software may see:
 
 Firmware should keep the largest template part at 4,096 or more and choose
 the largest AMP_SHIFT for which RECIP stays below 65,536.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Revision C (release 1.4) is the 83.2 MHz grade laid out with clusters of spare cells, so that a
+later fix of a few tens of gates can be made in the metal layers alone, without new base masks.
+The spares are ordinary placed cells with their inputs tied off. A change rewires some of them
+into the logic and leaves every cell where it is.
+
+A cluster holds the cells that small fixes draw on. Release 1.1's functional ECO built its new
+logic mostly from 2-input NAND and NOR gates, inverters, AOI and OAI gates with two or four
+inputs, XOR gates and scan flops, and timing fixes need a strong buffer and delay cells. The
+design's own flop with a reset is ``sdfrtp_1``, the scan flop with an asynchronous active-low
+reset. It also serves as a flop without reset when ``RESET_B`` is tied high. Each cluster
+(``flow/revc/spare_cluster.tsv``) holds:
+
+=================== ====== ===================================================
+cell                count  use
+=================== ====== ===================================================
+``nand2_1``         2      general logic
+``nor2_1``          2      general logic
+``inv_2``           2      inversion, small buffering
+``o21ai_1``         1      AND-OR logic
+``a21oi_1``         1      AND-OR logic
+``o22ai_1``         1      AND-OR logic
+``a22oi_1``         1      AND-OR logic, two-way select
+``xor2_1``          1      comparison, parity, counter bits
+``mux2_1``          1      select, enable of a held register
+``buf_4``           1      drive of a long or loaded net, setup fixes
+``dlygate4sd3_1``   2      hold fixes
+``sdfrtp_1``        1      register, with or without reset
+``conb_1``          1      tie cell of the cluster
+=================== ====== ===================================================
+
+A cluster covers 128.9 um2 of the cell rows. The flow places clusters after global placement,
+on a diamond lattice whose sites lie 130 um apart in Manhattan distance from every point they
+serve. The lattice's offset is chosen to need the fewest sites, sites that fall on an SRAM or
+its 12 um halo move to the nearest free point, and cells left beyond 130 um of every site get
+clusters of their own. The 20 um between the lattice's reach and the 150 um that every logic
+cell must keep to a whole cluster leaves room for legalizing the cluster's 16 cells, which
+spread over about 40 um. In the first placement this gave 156 clusters, about 3.6% of the
+standard-cell area. The final figures are in the spare report (``make revc-spare-report``).
+
+Every input of a spare, the flop's ``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` included,
+is tied to the ``LO`` output of the cluster's ``conb_1`` over one net, ``spare_cNNN_tie``. A spare
+flop thus sits in reset with its clock held low, and the outputs of all spares are left open.
+The flow marks the spare gates, buffers, delay cells and tie cells dont_touch, so that timing
+repair neither sizes nor removes them. The spare flops stay free, because a dont_touch flop
+stops the clock tree builder, and nothing repairs them since they have no timed path.
+
+Instances are named ``spare_cNNN_M``, cluster ``NNN`` and member ``M``, so that ``spare_*`` names
+them all in a ``[frozen]`` except list or a report. ``views/revc/spare_map.csv`` gives each
+spare's kind and place.
+
+To bring a spare into use, a change disconnects its inputs from the tie net and connects them
+to the logic, and connects its output to the loads it takes over. A spare flop also needs:
+
+* ``CLK`` on a leaf net of its domain's clock tree near the cluster (a metal-only change cannot
+  add a clock buffer, so the leaf's load and skew must be checked),
+* ``RESET_B`` on the domain's synchronized reset net, or on the tie cell's ``HI`` output for a
+  register without reset,
+* ``SCE`` on the ``scan_en`` net of the nearest buffer of its tree,
+* ``SCD`` in a scan chain: the chain is opened between two neighbouring flops of the same clock,
+  the next flop's ``SCD`` moves to the spare's ``Q`` and the spare's ``SCD`` takes the previous
+  flop's ``Q``. The chain is then one flop longer, and the scan patterns must be regenerated.
+
+A metal-only change may touch the masks of the signal routing below the power grid: ``mcon``,
+``met1``, ``via``, ``met2``, ``via2`` and ``met3``. ``met4`` and ``met5`` carry the power grid's
+straps, and the release's ``met4`` signal wires share that mask, so a change leaves ``via3``,
+``met4``, ``via4`` and ``met5`` as they are, along with every base layer (``li1`` and below),
+fill and tap cells.
