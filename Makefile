@@ -584,7 +584,7 @@ SCAN_WORK = $(DFT_DIR)/shift/$(notdir $(basename $(SCAN_NETLIST)))
 .PHONY: scan-shift scan-shift-fails xcheck xcheck-fails
 scan-shift:
 	@test -f $(SCAN_NETLIST) || { echo "scan-shift: $(SCAN_NETLIST) is missing"; exit 1; }
-	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) \
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_WORK) $(if $(SPARE_PREFIX),--spares $(SPARE_PREFIX)) \
 	    $(CELL_MODELS) $(SRAM_MODEL) $(SCAN_NETLIST) tb/scan/tb_scan_shift.sv
 
 scan-shift-fails:
@@ -685,6 +685,9 @@ $(ECO1_DIR)/beas_rre_eco1.png: $(ECO1_DIR)/6_final.odb scripts/eco_picture.py
 	python3 scripts/eco_picture.py --start $(STAGE_DIR)/6_final.def --final $(ECO1_DIR)/6_final.def \
 	    --lef $(SRAM_LEF) --out $@
 include flow/f83.mk
+include flow/revc.mk
+include flow/revc_metal.mk
+include flow/clock_wires.mk
 include flow/peak_test.mk
 include flow/rst_rx_test.mk
 include flow/survivor_tests.mk

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draws a PNG of a layout's cells from two DEFs: macros in grey, the cells that both
-DEFs hold dim, and the cells that only the second one holds (the ECO's) bright."""
+DEFs hold dim, and the cells that only the second one holds (the ECO's) bright. With --mark
+and no start DEF, the cells whose names begin with the prefix are the bright ones."""
 
 import argparse
 import re
@@ -8,7 +9,7 @@ import struct
 import sys
 import zlib
 
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 DIE = re.compile(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PHYSICAL = ("fill", "decap", "tapvpwrvgnd", "diode")
 
@@ -66,15 +67,21 @@ def write_png(path, width, height, pixels):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", required=True)
+    parser.add_argument("--start")
+    parser.add_argument("--mark", help="name prefix of the cells to mark, in place of a start DEF")
     parser.add_argument("--final", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs that give the macros' sizes")
     parser.add_argument("--width", type=int, default=720)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    _, start = read_def(arguments.start)
+    if bool(arguments.start) == bool(arguments.mark):
+        parser.error("give either --start or --mark")
     die, final = read_def(arguments.final)
+    if arguments.mark:
+        start = {name for name in final if not name.startswith(arguments.mark)}
+    else:
+        _, start = read_def(arguments.start)
     sizes = macro_sizes(arguments.lef)
     units = 1000.0
     x0, y0, x1, y1 = die
@@ -107,10 +114,13 @@ def main():
     for name, (master, x, y) in final.items():
         if master in sizes or any(word in master for word in PHYSICAL) or name in start:
             continue
-        paint(x, y, (255, 60, 60))
+        reach = (-1, 0, 1) if arguments.mark else (0,)
+        for dx in reach:
+            for dy in reach:
+                paint(x + dx / scale, y + dy / scale, (255, 60, 60))
         added += 1
     write_png(arguments.out, width, height, pixels)
-    print(f"eco_picture: {added} added cells marked of {len(final)} components")
+    print(f"eco_picture: {added} cells marked of {len(final)} components")
     return 0
 
 

@@ -566,10 +566,11 @@ def glob_match(pattern, name):
     return re.fullmatch(regex, name) is not None
 
 
-def analyse(design, reset_inputs):
+def analyse(design, reset_inputs, spares=None):
     netlist = design.netlist
     registers = [instance for instance, (cell_name, _) in netlist.instances.items()
-                 if cell_name in design.cells and design.cells[cell_name].kind != "comb"]
+                 if cell_name in design.cells and design.cells[cell_name].kind != "comb"
+                 and not (spares and instance.startswith(spares))]
     if not registers:
         raise CheckError(f"{netlist.path}: no registers")
 
@@ -719,7 +720,7 @@ def judge(args):
     if not netlist.instances:
         raise CheckError(f"{args.netlist}: no instances")
     design = Design(netlist, cells, ties)
-    registers, resets, crossings, clock_of = analyse(design, reset_inputs)
+    registers, resets, crossings, clock_of = analyse(design, reset_inputs, args.spares)
 
     groups = {}
     untabled = {}
@@ -830,6 +831,7 @@ def main():
     check.add_argument("--reset-inputs", required=True, help="reset input ports, comma-separated")
     check.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in the mode")
     check.add_argument("--report", help="copy of the report")
+    check.add_argument("--spares", help="name prefix of spare flops, which sit in reset with their clock tied off")
 
     damage = steps.add_parser("break", help="copy a netlist with one register reset asynchronously")
     damage.add_argument("--netlist", required=True)

@@ -215,6 +215,10 @@ def run(args):
     start = time.time()
     netlist = Netlist(args.netlist)
     scan_flops = {name for name, pins in netlist.pins.items() if "SCD" in pins}
+    if args.spares:
+        spares = {name for name in scan_flops if name.startswith(args.spares)}
+        scan_flops -= spares
+        print(f"{len(spares)} spare flops ({args.spares}*) are left off the chains")
     macros = sorted(name for name, cell in netlist.cells.items() if cell == SRAM)
     print(f"netlist {args.netlist}: {len(netlist.cells)} instances, {len(scan_flops)} scan flops, "
           f"{len(macros)} macros, read in {time.time() - start:.1f} s")
@@ -286,6 +290,7 @@ def main():
     shift.add_argument("--pattern", type=int, default=512, help="bits checked on the longest chain")
     shift.add_argument("--macros", type=int, default=8)
     shift.add_argument("--timeout", type=int, default=3600)
+    shift.add_argument("--spares", help="name prefix of spare flops, which no chain holds")
     shift.add_argument("files", nargs="+", help="models, netlist and bench")
 
     broken = steps.add_parser("break", help="write a copy with one chain broken")
