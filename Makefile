@@ -476,27 +476,25 @@ layer-rc-fails:
 checks-fail: gds-fails clock-report-fails clock-pair-fails hold-buffers-fails sram-pins-fails utilization-fails eco-fails layer-rc-fails \
 	handoff-fails reset-crossings-fails
 
-# Sign-off from a clean checkout: every stage to the GDS and the views, the layout's own reports,
-# the final netlist's equivalence and the simulations of scan shift and four-state start-up, then
-# the sign-off run itself, first of release 1.0, then of the ECO of release 1.1 on its layout, then of
-# revision B (release 1.2)
+# Sign-off from a clean checkout: every level's layout, views and own checks, one level after the
+# other, since they share the stages and views they start from, then the sign-off runs, which only
+# read what make built, SIGNOFF_JOBS at a time, each into its own folder: release 1.0, the ECO of
+# release 1.1 on its layout, revision B (release 1.2), the 83.2 MHz grade (release 1.3), revision C
+# (release 1.4) and the metal-only change shown on revision C.
 OWN_CHECKS := clock-report clock-pair hold-buffers sram-pins utilization equiv-final scan-shift xcheck reset-crossings-final
+SIGNOFF_JOBS ?= 3
+SIGNOFF_LEVELS := beas_rre beas_rre_eco1 beas_rre_revb beas_rre_f83 beas_rre_revc beas_rre_revc_metal
+LEVEL_CHECKS := eco1 revb f83 revc revc-spare-report revc-metal-eco
 
-# The sign-off runs stand on lines of their own, without $(MAKE), so that make -n only prints them.
+# The sign-off runs stand on a line of their own, without $(MAKE), so that make -n only prints them.
 signoff: $(STAGE_DIR)/6_final.gds handoff
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS); echo $$? > $(FLOW_DIR)/own_checks.status
-	signoff run signoff/beas_rre.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/signoff.status
-	$(MAKE) -k --no-print-directory eco1; echo $$? > $(FLOW_DIR)/eco1_own_checks.status
-	signoff run signoff/beas_rre_eco1.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/eco1_signoff.status
-	$(MAKE) -k --no-print-directory revb; echo $$? > $(FLOW_DIR)/revb_own_checks.status
-	signoff run signoff/beas_rre_revb.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/revb_signoff.status
-	$(MAKE) -k --no-print-directory f83; echo $$? > $(FLOW_DIR)/f83_own_checks.status
-	signoff run signoff/beas_rre_f83.toml $(SIGNOFF_ARGS); echo $$? > $(FLOW_DIR)/f83_signoff.status
-	@echo "release 1.0: own checks exit $$(cat $(FLOW_DIR)/own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/signoff.status)"
-	@echo "release 1.1: own checks exit $$(cat $(FLOW_DIR)/eco1_own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/eco1_signoff.status)"
-	@echo "release 1.2: own checks exit $$(cat $(FLOW_DIR)/revb_own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/revb_signoff.status)"
-	@echo "release 1.3: own checks exit $$(cat $(FLOW_DIR)/f83_own_checks.status), sign-off exit $$(cat $(FLOW_DIR)/f83_signoff.status)"
-	@test "$$(cat $(FLOW_DIR)/own_checks.status)$$(cat $(FLOW_DIR)/signoff.status)$$(cat $(FLOW_DIR)/eco1_own_checks.status)$$(cat $(FLOW_DIR)/eco1_signoff.status)$$(cat $(FLOW_DIR)/revb_own_checks.status)$$(cat $(FLOW_DIR)/revb_signoff.status)$$(cat $(FLOW_DIR)/f83_own_checks.status)$$(cat $(FLOW_DIR)/f83_signoff.status)" = 00000000
+	for goal in $(LEVEL_CHECKS); do $(MAKE) -k --no-print-directory $$goal; echo $$? > $(FLOW_DIR)/$${goal}_own_checks.status; done
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c 'signoff run signoff/LEVEL.toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/LEVEL_signoff.log 2>&1; echo $$? > $(FLOW_DIR)/LEVEL_signoff.status'
+	@for goal in own $(LEVEL_CHECKS); do echo "own checks $$goal: exit $$(cat $(FLOW_DIR)/$${goal}_checks.status 2>/dev/null || cat $(FLOW_DIR)/$${goal}_own_checks.status)"; done
+	@for level in $(SIGNOFF_LEVELS); do echo "sign-off $$level: exit $$(cat $(FLOW_DIR)/$${level}_signoff.status), $$(tail -1 $(FLOW_DIR)/$${level}_signoff.log)"; done
+	@test "$$(cat $(FLOW_DIR)/own_checks.status $(LEVEL_CHECKS:%=$(FLOW_DIR)/%_own_checks.status) $(SIGNOFF_LEVELS:%=$(FLOW_DIR)/%_signoff.status) | tr -d '\n')" = \
+	    "$$(printf '0%.0s' own $(LEVEL_CHECKS) $(SIGNOFF_LEVELS))"
 
 # floorplan targets on the placed design, and a turned macro and a grown die that the check must refuse
 check-floorplan: $(STAGE_DIR)/3_place.odb
@@ -516,7 +514,7 @@ SIGNOFF_CONFIG := signoff/beas_rre.toml
 # CI_BENCH_JOBS workers, the layout stages with THREADS.
 CI_JOBS ?= 4
 CI_BENCH_JOBS ?= 4
-CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench ci-f83-bench revb-read-gate revb-read-gate-fails \
+CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench ci-f83-bench ci-revc ci-revc-spares revb-read-gate revb-read-gate-fails \
 	peak-magnitude peak-magnitude-fails peak-sum-mutant peak-sum-mutant-fails rst-rx-last rst-rx-last-fails \
 	survivor-tests survivor-tests-fails survivor-mutants \
 	ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
@@ -686,6 +684,7 @@ $(ECO1_DIR)/beas_rre_eco1.png: $(ECO1_DIR)/6_final.odb scripts/eco_picture.py
 	    --lef $(SRAM_LEF) --out $@
 include flow/f83.mk
 include flow/revc.mk
+include flow/revc_spares.mk
 include flow/revc_metal.mk
 include flow/clock_wires.mk
 include flow/peak_test.mk

@@ -371,10 +371,12 @@ The spares are ordinary placed cells with their inputs tied off. A change rewire
 into the logic and leaves every cell where it is.
 
 A cluster holds the cells that small fixes draw on. Release 1.1's functional ECO built its new
-logic mostly from 2-input NAND and NOR gates, inverters, AOI and OAI gates with two or four
-inputs, XOR gates and scan flops, and timing fixes need a strong buffer and delay cells. The
+logic mostly from 2-input NAND and NOR gates, AOI and OAI gates with two or four inputs,
+inverters, XOR gates and scan flops, and timing fixes need a strong buffer and delay cells. The
 design's own flop with a reset is ``sdfrtp_1``, the scan flop with an asynchronous active-low
-reset. It also serves as a flop without reset when ``RESET_B`` is tied high. Each cluster
+reset. It also serves as a flop without reset when ``RESET_B`` is tied high. A 2:1 select is made
+from ``a22oi_1`` and two inverters (``inv_2`` and a ``nand2_1`` with its inputs joined), as release
+1.1's patch made its selects from AOI gates. Each cluster
 (``flow/revc/spare_cluster.tsv``) holds:
 
 =================== ====== ===================================================
@@ -382,27 +384,29 @@ cell                count  use
 =================== ====== ===================================================
 ``nand2_1``         2      general logic
 ``nor2_1``          2      general logic
-``inv_2``           2      inversion, small buffering
+``inv_2``           1      inversion, small buffering
 ``o21ai_1``         1      AND-OR logic
 ``a21oi_1``         1      AND-OR logic
 ``o22ai_1``         1      AND-OR logic
 ``a22oi_1``         1      AND-OR logic, two-way select
 ``xor2_1``          1      comparison, parity, counter bits
-``mux2_1``          1      select, enable of a held register
 ``buf_4``           1      drive of a long or loaded net, setup fixes
 ``dlygate4sd3_1``   2      hold fixes
 ``sdfrtp_1``        1      register, with or without reset
 ``conb_1``          1      tie cell of the cluster
 =================== ====== ===================================================
 
-A cluster covers 128.9 um2 of the cell rows. The flow places clusters after global placement,
-on a diamond lattice whose sites lie 130 um apart in Manhattan distance from every point they
-serve. The lattice's offset is chosen to need the fewest sites, sites that fall on an SRAM or
-its 12 um halo move to the nearest free point, and cells left beyond 130 um of every site get
-clusters of their own. The 20 um between the lattice's reach and the 150 um that every logic
-cell must keep to a whole cluster leaves room for legalizing the cluster's 16 cells, which
-spread over about 40 um. In the first placement this gave 156 clusters, about 3.6% of the
-standard-cell area. The final figures are in the spare report (``make revc-spare-report``).
+A cluster covers 113.9 um2 of the cell rows. The flow places the clusters after the placement's
+own repair and before legalization, on a diamond lattice whose sites lie 125 um in Manhattan
+distance from every point they serve. The points served are the placed logic cells and every
+free point of the core between the two SRAM columns, where later repair puts buffers on long nets
+across cells that the placement left empty. The lattice's offset is chosen to need the fewest
+sites, sites that fall on an SRAM or its 12 um halo move to the nearest free point, and cells left
+beyond 125 um of every site get clusters of their own. A cluster whose site lies in the region of
+a slice unit joins that unit's group, so that legalizing keeps it there. The 25 um between the
+lattice's reach and the 150 um that every logic cell must keep to a whole cluster leave room for
+legalizing the cluster's 15 cells, which spread over about 40 um. The final count, area share and
+reach are in the spare report (``make revc-spare-report``) and in section *Revision C* below.
 
 Every input of a spare, the flop's ``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` included,
 is tied to the ``LO`` output of the cluster's ``conb_1`` over one net, ``spare_cNNN_tie``. A spare

@@ -125,11 +125,11 @@ revc-checks: $(REVC_FINAL).odb
 
 revc: eco1-sources revb-rtl revc-gds revc-views revc-checks
 
-# CI: the grade's lock and design checks, and the released bench once at 12.019 ns on its RTL, which is
-# release 1.2's; mutants and coverage on that RTL are release 1.2's runs (ci-revb-bench).
-.PHONY: ci-revc-bench
-ci-revc-bench: eco1-sources revb-rtl
-	signoff run signoff/beas_rre_revc.toml --only lock,design,bench --out build/signoff/ci-revc-bench -j $(CI_BENCH_JOBS)
+# CI: the level's lock and design checks. Its RTL is release 1.2's, whose bench, mutants and coverage
+# are release 1.2's runs (ci-revb-bench); the grade's bench at 12.019 ns is ci-f83-bench.
+.PHONY: ci-revc
+ci-revc: eco1-sources revb-rtl
+	signoff run signoff/beas_rre_revc.toml --only lock,design --out build/signoff/ci-revc
 
 # picture of the final layout, small enough for a run record and the README
 revc-picture: $(REVC_DIR)/beas_rre_revc.png

@@ -19,12 +19,16 @@ proc buffer_loads {net master name x y} {
     return $out
 }
 
-# A leaf net reaches a register, a macro or a clock gate rather than only clock buffers.
-proc clock_leaf_net {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match $::cts(buffer_pattern) [[[$iterm getInst] getMaster] getName]]} {
-            return 1
+# Takes a buffer of buffer_loads out again: its loads go back to its input net.
+proc unbuffer_loads {inst} {
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $in
         }
     }
-    return 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
 }

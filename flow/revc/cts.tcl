@@ -91,17 +91,6 @@ while 1 {
 }
 global_connect
 
-# Coupling to neighbours is 29% of the extracted capacitance of the tree's upper levels and is
-# missing from the estimates, so those nets route at twice the spacing. Leaf nets keep the
-# default rule: their wires are short and many.
-create_ndr -name $cts(upper_ndr) -spacing $cts(upper_spacing) -width $cts(upper_width)
-set ruled 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [clock_leaf_net $net]} continue
-    assign_ndr -ndr $cts(upper_ndr) -net [$net getName]
-    incr ruled
-}
-utl::info FLW 102 "$ruled upper clock nets at twice the spacing"
 report_stage cts_tree
 
 # Port budgets count from the mean arrival of the built trees, so the constraints are read again.

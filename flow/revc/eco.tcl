@@ -107,9 +107,95 @@ proc balance_pair {} {
                 set best [list $master_name $left]
             }
         }
+        # a cell that leaves a larger gap than before it comes out again
+        if {abs([lindex $best 1]) >= abs($gap)} {
+            unbuffer_loads $inst
+            utl::info FLW 172 [format "no further cell: clk_cfg left to shift by %+.3f ns" $gap]
+            break
+        }
         $inst swapMaster [$db findMaster [lindex $best 0]]
         set gap [lindex $best 1]
         utl::info FLW 171 [format "%s %s: clk_cfg to shift by %+.3f ns" $inst_name [lindex $best 0] $gap]
+        incr index
+    }
+}
+
+# clk_core's clock pins of the SRAMs, whose branches end the latest
+proc macro_clock_pins {clock} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {[get_property $pin is_register_clock] && $clock in [get_name [get_property $pin clocks]]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+proc mid_arrival {pin clock} {
+    set arrival [clock_pin_arrival $pin $clock slow]
+    expr {[llength $arrival] ? ([lindex $arrival 0] + [lindex $arrival 1]) / 2.0 : ""}
+}
+
+# Leaves of clk_core whose registers are earlier than the latest sink by more than the aim take a
+# cell in front of them, of the size that brings them nearest the aim from above. The SRAMs'
+# clock pins end the latest branches, so this narrows the clock's spread without moving its end.
+proc raise_early_leaves {} {
+    global cts
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set high ""
+    foreach pin [macro_clock_pins clk_core] {
+        set mid [mid_arrival $pin clk_core]
+        if {$mid ne "" && ($high eq "" || $mid > $high)} {
+            set high $mid
+        }
+    }
+    set leaves {}
+    foreach pin [register_clock_pins clk_core] {
+        set mid [mid_arrival $pin clk_core]
+        if {$mid eq ""} continue
+        if {$high eq "" || $mid > $high} {
+            set high $mid
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [list $pin $mid]
+    }
+    set floor [expr {$high - $cts(core_skew_aim)}]
+    utl::info FLW 173 [format "clk_core ends at %.3f ns at the slow corner; leaves below %.3f ns are raised" $high $floor]
+
+    set index 0
+    dict for {leaf sinks} $leaves {
+        set low [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+        if {$low >= $floor} continue
+        set leaf_inst [$block findInst $leaf]
+        if {$leaf_inst eq "NULL" || ![string match $cts(buffer_pattern) [[$leaf_inst getMaster] getName]]} continue
+        set input [$leaf_inst findITerm A]
+        set name clk_core_raise_$index
+        set inst [odb::dbInst_create $block [$db findMaster [lindex $cts(trim_cells) 0]] $name]
+        $inst setLocation {*}[$leaf_inst getLocation]
+        $inst setPlacementStatus PLACED
+        set out [odb::dbNet_create $block ${name}_out]
+        $out setSigType CLOCK
+        set parent [$input getNet]
+        $input disconnect
+        $input connect $out
+        [$inst findITerm A] connect $parent
+        [$inst findITerm X] connect $out
+        set best {}
+        foreach master_name $cts(trim_cells) {
+            $inst swapMaster [$db findMaster $master_name]
+            set raised [tcl::mathfunc::min {*}[lmap sink $sinks {mid_arrival [lindex $sink 0] clk_core}]]
+            set over [expr {$raised >= $floor ? $raised - $floor : 1000.0 + $floor - $raised}]
+            if {$best eq "" || $over < [lindex $best 1]} {
+                set best [list $master_name $over $raised]
+            }
+        }
+        $inst swapMaster [$db findMaster [lindex $best 0]]
+        utl::info FLW 174 [format "%s %s ahead of %s: its registers from %.3f to %.3f ns" $name [lindex $best 0] \
+            $leaf $low [lindex $best 2]]
         incr index
     }
 }
@@ -147,6 +233,7 @@ while {[llength $faults] && $round < $eco(max_rounds)} {
     }
 
     if {$task eq "power" && $round == 1} {
+        raise_early_leaves
         balance_pair
     }
 

@@ -92,6 +92,25 @@ proc insert_spares {} {
         lappend points {*}[spare_free_site $x $y $core $blockages]
     }
 
+    # Repair later puts buffers on long nets across the core between the SRAM columns, where the
+    # placement may have left no logic, so every free point there counts too.
+    set centre_x [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
+    set open_left [lindex $core 0]
+    set open_right [lindex $core 2]
+    foreach box $blockages {
+        lassign $box x0 y0 x1 y1
+        if {$x1 < $centre_x} {
+            set open_left [expr {max($open_left, $x1)}]
+        } elseif {$x0 > $centre_x} {
+            set open_right [expr {min($open_right, $x0)}]
+        }
+    }
+    for {set x $open_left} {$x <= $open_right} {set x [expr {$x + $spare(open_pitch)}]} {
+        for {set y [lindex $core 1]} {$y <= [lindex $core 3]} {set y [expr {$y + $spare(open_pitch)}]} {
+            lappend points $x $y
+        }
+    }
+
     # lattice sites under the logic
     set sites {}
     foreach site [spare_sites $points $spare(reach) $spare(offset_steps)] {
@@ -146,7 +165,7 @@ proc insert_spares {} {
     }
     utl::info FLW 300 "spare clusters: [llength $sites], $added of them for cells beyond the lattice's reach"
 
-    # clusters: the tie cell first, each row of the cluster as wide as a third of its cells
+    # clusters, each in rows as wide as a third of its cells
     set cluster [read_spare_cluster $spare(cluster_file)]
     set row_height [[lindex [$block getRows] 0] getSite]
     set row_height [$row_height getHeight]
@@ -155,9 +174,28 @@ proc insert_spares {} {
         set width [expr {$width + $count * [[$db findMaster $master_name] getWidth]}]
     }
     set row_width [expr {$width / $spare(rows)}]
+
+    # A cluster whose site lies in a unit's region joins that unit's group, since legalizing keeps
+    # other cells out of the region and would move it beyond reach of the unit's cells.
+    set region_boxes {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend region_boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
     set index 0
     foreach site [lsort -real -index 1 [lsort -real -index 0 $sites]] {
         set cluster_name [format "%sc%03d" $spare(prefix) $index]
+        set site_region NULL
+        foreach entry $region_boxes {
+            lassign $entry region x_min y_min x_max y_max
+            set site_x [expr {round([lindex $site 0] * $dbu)}]
+            set site_y [expr {round([lindex $site 1] * $dbu)}]
+            if {$site_x >= $x_min && $site_x <= $x_max && $site_y >= $y_min && $site_y <= $y_max} {
+                set site_region $region
+            }
+        }
         set x0 [expr {round([lindex $site 0] * $dbu) - $row_width / 2}]
         set y0 [expr {round([lindex $site 1] * $dbu) - $row_height * $spare(rows) / 2}]
         set tie_net [odb::dbNet_create $block ${cluster_name}_tie]
@@ -178,6 +216,10 @@ proc insert_spares {} {
                             $iterm connect $tie_net
                         }
                     }
+                }
+                if {$site_region ne "NULL"} {
+                    $site_region addInst $inst
+                    [$block findGroup [$site_region getName]] addInst $inst
                 }
                 # A dont_touch flop stops the tree builder, so spare flops stay free.
                 if {$role ne "flop"} {
