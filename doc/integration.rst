@@ -374,9 +374,9 @@ A cluster holds the cells that small fixes draw on. Release 1.1's functional ECO
 logic mostly from 2-input NAND and NOR gates, AOI and OAI gates with two or four inputs,
 inverters, XOR gates and scan flops, and timing fixes need a strong buffer and delay cells. The
 design's own flop with a reset is ``sdfrtp_1``, the scan flop with an asynchronous active-low
-reset. It also serves as a flop without reset when ``RESET_B`` is tied high. A 2:1 select is made
-from ``a22oi_1`` and two inverters (``inv_2`` and a ``nand2_1`` with its inputs joined), as release
-1.1's patch made its selects from AOI gates. Each cluster
+reset. It also serves as a flop without reset when ``RESET_B`` is tied high. A 2:1 select can be
+made from ``a22oi_1`` and two inverters (``inv_2`` and a ``nand2_1`` with its inputs joined), so
+the cluster holds no multiplexer. Each cluster
 (``flow/revc/spare_cluster.tsv``) holds:
 
 =================== ====== ===================================================
