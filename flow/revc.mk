@@ -20,7 +20,7 @@ endef
 
 $(eval $(call revc_stage,3_place,$(F83_DIR)/2_4_pdn.odb,flow/revc/place.tcl))
 $(eval $(call revc_stage,4_cts,$(REVC_DIR)/3_place.odb,flow/revc/cts.tcl,$(LAYER_RC)))
-$(eval $(call revc_stage,5_1_grt,$(REVC_DIR)/4_cts.odb,flow/f83/grt.tcl,$(LAYER_RC)))
+$(eval $(call revc_stage,5_1_grt,$(REVC_DIR)/4_cts.odb,flow/revc/grt.tcl,$(LAYER_RC)))
 $(eval $(call revc_stage,5_2_route,$(REVC_DIR)/5_1_grt.odb,flow/drt.tcl,$(LAYER_RC)))
 $(eval $(call revc_stage,5_3_fill,$(REVC_DIR)/5_2_route.odb,flow/finish.tcl,$(LAYER_RC)))
 

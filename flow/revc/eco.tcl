@@ -166,37 +166,53 @@ proc raise_early_leaves {} {
     set floor [expr {$high - $cts(core_skew_aim)}]
     utl::info FLW 173 [format "clk_core ends at %.3f ns at the slow corner; leaves below %.3f ns are raised" $high $floor]
 
+    # A cell in front of one leaf speeds up its siblings on the same net, so the leaves are
+    # measured again after each pass.
     set index 0
-    dict for {leaf sinks} $leaves {
-        set low [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
-        if {$low >= $floor} continue
-        set leaf_inst [$block findInst $leaf]
-        if {$leaf_inst eq "NULL" || ![string match $cts(buffer_pattern) [[$leaf_inst getMaster] getName]]} continue
-        set input [$leaf_inst findITerm A]
-        set name clk_core_raise_$index
-        set inst [odb::dbInst_create $block [$db findMaster [lindex $cts(trim_cells) 0]] $name]
-        $inst setLocation {*}[$leaf_inst getLocation]
-        $inst setPlacementStatus PLACED
-        set out [odb::dbNet_create $block ${name}_out]
-        $out setSigType CLOCK
-        set parent [$input getNet]
-        $input disconnect
-        $input connect $out
-        [$inst findITerm A] connect $parent
-        [$inst findITerm X] connect $out
-        set best {}
-        foreach master_name $cts(trim_cells) {
-            $inst swapMaster [$db findMaster $master_name]
-            set raised [tcl::mathfunc::min {*}[lmap sink $sinks {mid_arrival [lindex $sink 0] clk_core}]]
-            set over [expr {$raised >= $floor ? $raised - $floor : 1000.0 + $floor - $raised}]
-            if {$best eq "" || $over < [lindex $best 1]} {
-                set best [list $master_name $over $raised]
+    for {set pass 0} {$pass < $cts(raise_passes)} {incr pass} {
+        if {$pass} {
+            set leaves {}
+            foreach pin [register_clock_pins clk_core] {
+                set mid [mid_arrival $pin clk_core]
+                if {$mid eq ""} continue
+                set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+                dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [list $pin $mid]
             }
         }
-        $inst swapMaster [$db findMaster [lindex $best 0]]
-        utl::info FLW 174 [format "%s %s ahead of %s: its registers from %.3f to %.3f ns" $name [lindex $best 0] \
-            $leaf $low [lindex $best 2]]
-        incr index
+        set raised_count 0
+        dict for {leaf sinks} $leaves {
+            set low [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+            if {$low >= $floor} continue
+            set leaf_inst [$block findInst $leaf]
+            if {$leaf_inst eq "NULL" || ![string match $cts(buffer_pattern) [[$leaf_inst getMaster] getName]]} continue
+            set input [$leaf_inst findITerm A]
+            set name clk_core_raise_$index
+            set inst [odb::dbInst_create $block [$db findMaster [lindex $cts(trim_cells) 0]] $name]
+            $inst setLocation {*}[$leaf_inst getLocation]
+            $inst setPlacementStatus PLACED
+            set out [odb::dbNet_create $block ${name}_out]
+            $out setSigType CLOCK
+            set parent [$input getNet]
+            $input disconnect
+            $input connect $out
+            [$inst findITerm A] connect $parent
+            [$inst findITerm X] connect $out
+            set best {}
+            foreach master_name $cts(trim_cells) {
+                $inst swapMaster [$db findMaster $master_name]
+                set raised [tcl::mathfunc::min {*}[lmap sink $sinks {mid_arrival [lindex $sink 0] clk_core}]]
+                set over [expr {$raised >= $floor ? $raised - $floor : 1000.0 + $floor - $raised}]
+                if {$best eq "" || $over < [lindex $best 1]} {
+                    set best [list $master_name $over $raised]
+                }
+            }
+            $inst swapMaster [$db findMaster [lindex $best 0]]
+            utl::info FLW 174 [format "%s %s ahead of %s: its registers from %.3f to %.3f ns" $name [lindex $best 0] \
+                $leaf $low [lindex $best 2]]
+            incr index
+            incr raised_count
+        }
+        if {!$raised_count} break
     }
 }
 
@@ -216,8 +232,14 @@ while {[llength $faults] && $round < $eco(max_rounds)} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    # each repair only for what fails, so that cells that meet their limits stay untouched
+    # The clock edits come first, so that every repair sees the clocks as they will stay.
     global_route -start_incremental
+    if {$task eq "power" && $round == 1} {
+        raise_early_leaves
+        balance_pair
+    }
+
+    # each repair only for what fails, so that cells that meet their limits stay untouched
     if {[dict exists $faults electrical]} {
         repair_design
     }
@@ -230,11 +252,6 @@ while {[llength $faults] && $round < $eco(max_rounds)} {
     }
     if {[dict exists $faults power]} {
         repair_timing -recover_power $eco(recover_power) -setup_margin $eco(setup_margin)
-    }
-
-    if {$task eq "power" && $round == 1} {
-        raise_early_leaves
-        balance_pair
     }
 
     # endpoints that hold repair left get a delay cell each, in front of the pin

@@ -34,6 +34,7 @@ set cts(max_trim_cells) 4
 # Leaves of clk_core more than this ahead of its latest sink are delayed on the extracted wires, so
 # that the clock's spread, and with it the pair's, stays within 0.45 ns.
 set cts(core_skew_aim) 0.40
+set cts(raise_passes) 3
 set cts(buffer_pattern) sky130_fd_sc_hd__clkbuf_*
 
 # last stages
@@ -41,3 +42,11 @@ set cts(buffer_pattern) sky130_fd_sc_hd__clkbuf_*
 # setup about 0.2 ns worse than sign-off's, so power recovery keeps 0.5 ns and repair starts below 0.45.
 set eco(setup_margin) 0.50
 set eco(setup_floor) 0.45
+
+# global routing
+# The die's centre, where the lanes' and the peak unit's buses cross, is the tightest area of every
+# layout of the grade, at 103 to 108% of what detailed routing can fill, though its cells fill only
+# 30 to 39% of it. One or two met3 edges there went over their share at one of the two routes in
+# four of runs 034 to 040, at random with the placement. The router keeps back 12% of met3 there
+# rather than 15%; detailed routing finished every layout of the grade without a violation.
+set grt(route_adjustments) {met1 0.25 met2 0.3 met3 0.12 met4 0.1}

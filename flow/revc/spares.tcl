@@ -68,6 +68,17 @@ proc spare_free_site {x y core blockages} {
     list $x $y
 }
 
+# points of a vertical strip of the core, on a grid of spare(open_pitch)
+proc spare_grid {left right core} {
+    set grid {}
+    for {set x $left} {$x <= $right} {set x [expr {$x + $::spare(open_pitch)}]} {
+        for {set y [lindex $core 1]} {$y <= [lindex $core 3]} {set y [expr {$y + $::spare(open_pitch)}]} {
+            lappend grid $x $y
+        }
+    }
+    return $grid
+}
+
 proc insert_spares {} {
     global spare
     set block [ord::get_db_block]
@@ -97,18 +108,20 @@ proc insert_spares {} {
     set centre_x [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
     set open_left [lindex $core 0]
     set open_right [lindex $core 2]
+    set west_end [lindex $core 2]
+    set east_start [lindex $core 0]
     foreach box $blockages {
         lassign $box x0 y0 x1 y1
         if {$x1 < $centre_x} {
             set open_left [expr {max($open_left, $x1)}]
+            set west_end [expr {min($west_end, $x0)}]
         } elseif {$x0 > $centre_x} {
             set open_right [expr {min($open_right, $x0)}]
+            set east_start [expr {max($east_start, $x1)}]
         }
     }
-    for {set x $open_left} {$x <= $open_right} {set x [expr {$x + $spare(open_pitch)}]} {
-        for {set y [lindex $core 1]} {$y <= [lindex $core 3]} {set y [expr {$y + $spare(open_pitch)}]} {
-            lappend points $x $y
-        }
+    foreach {x y} [spare_grid $open_left $open_right $core] {
+        lappend points $x $y
     }
 
     # lattice sites under the logic
@@ -118,9 +131,15 @@ proc insert_spares {} {
     }
 
     # Cells that a moved site left beyond reach get clusters of their own, each at the cell that
-    # brings the most of them within reach.
+    # brings the most of them within reach. The strips between the SRAM columns and the core's edge
+    # count here too, since repair buffers the nets of the pins there; added to the lattice's
+    # points instead, they would shift the whole lattice.
+    set cover $points
+    foreach {x y} [concat [spare_grid [lindex $core 0] $west_end $core] [spare_grid $east_start [lindex $core 2] $core]] {
+        lappend cover $x $y
+    }
     set uncovered {}
-    foreach {x y} $points {
+    foreach {x y} $cover {
         set covered 0
         foreach site $sites {
             if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) <= $spare(reach)} {
