@@ -436,3 +436,81 @@ A metal-only change may touch the masks of the signal routing below the power gr
 straps, and the release's ``met4`` signal wires share that mask, so a change leaves ``via3``,
 ``met4``, ``via4`` and ``met5`` as they are, along with every base layer (``li1`` and below),
 fill and tap cells.
+
+Revision C
+~~~~~~~~~~
+
+Revision C (release 1.4) keeps the 83.2 MHz grade's clocks, port budgets and SoC interface. Its
+trees differ: clk_cfg is balanced against clk_core on the extracted wires of the routed layout,
+and the leaves of clk_core that arrive more than 0.40 ns before its latest sink are delayed there
+as well. The mean latencies at the pins and the ``clk_cfg`` window (``make revc-clock-report``
+and ``make revc-clock-pair``, run 042) are:
+
+======== ============== ============== ============== ============== =============================
+corner   ``clk_core``   ``clk_cfg``    ``clk_rx``     ``clk_fab``    ``clk_cfg`` window
+======== ============== ============== ============== ============== =============================
+slow     3.169 ns       3.196 ns       1.786 ns       1.698 ns       0.570 ns early, 0.734 ns late
+typical  1.758 ns       1.752 ns       0.970 ns       0.945 ns       0.227 ns early, 0.356 ns late
+fast     1.166 ns       1.173 ns       0.639 ns       0.626 ns       0.120 ns early, 0.184 ns late
+======== ============== ============== ============== ============== =============================
+
+``clk_core`` reaches its sinks between 3.058 and 3.497 ns after its pin at the slow corner, the
+SRAM clock pins last, and ``clk_cfg`` between 3.076 and 3.245 ns, so the pair spreads over
+0.439 ns. The SoC may let ``clk_cfg`` reach its pin up to 120 ps before ``clk_core``'s edge at the
+fast corner, against 38 ps in release 1.3.
+
+The spare report of run 042 (``make revc-spare-report``) counts 191 whole clusters, 2,865 spare
+cells with their tie cells, 21,747 um2 or 3.87% of the 562,063 um2 of standard cells (fill, decap
+and tap cells left out). Every logic cell lies within 139 um of a whole cluster.
+``views/revc/spare_map.csv`` gives each spare's kind and place.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change to revision C is made on its routed database and checked as a level of its own. The
+project shows the method once (``make revc-metal-eco``, run 043): the six worst hold endpoints of
+each mode at the fast corner, all registers behind AXI4-Lite inputs, each take a spare
+``dlygate4sd3_1`` in front of them. The steps are:
+
+1. Choose the change on the signed-off layout and its extracted wires, one mode a session
+   (``flow/revc/metal_select.tcl``).
+2. Take the nearest free spare of each kind needed, one whose inputs are all still on its
+   cluster's tie net. Disconnect the inputs from the tie net and connect them to the logic, and
+   connect the output to the loads it takes over (``flow/revc/metal_patch.tcl``). Every net that
+   lost or gained a pin, tie nets included, loses its wires. No cell is added, moved or resized.
+3. Route those nets alone (``flow/revc/metal_route.tcl``). The router moves neighbouring wires
+   whatever their wire type, so in a scratch session from the patched DEF every other net is
+   made special, with its wires as special wires, which the router routes around and never
+   moves. The router gets no met4 capacity and detailed routing stops at met3. A spare whose pins
+   the held wires shut in is left out and the next one taken.
+4. Splice the routed nets into the patched DEF (``scripts/def_splice.py``), read it into a
+   database of its own, check placement, grid and antennas, and write DEF and GDS
+   (``flow/revc/metal_final.tcl``).
+5. Sign it off against the start layout (``signoff/beas_rre_revc_metal.toml``): ``[frozen]``
+   keeps ``base_layers``, ports, pins, pin order and outline, and the wires, vias and fill of
+   ``via3``, ``met4``, ``via4`` and ``met5``, and a goal holds ``cells_added`` at 0. The rest of
+   sign-off judges the changed layout as any other.
+
+A functional change takes a netlist with the new logic as ``files.synth`` and its RTL, and a
+spare flop also its clock, reset, scan enable and a place in a chain, as section *Spare cells
+and metal-only changes* describes.
+
+Hold from the AXI4-Lite inputs at the fast corner after the shown change, on the views'
+extraction (``make revc-metal-port-hold``), is the same in ``func`` and ``shift``:
+
+=========================== ==================== ====================
+inputs                      before               after
+=========================== ==================== ====================
+``s_axil_bready``           +0.004 ns            +0.372 ns
+``s_axil_wdata[0]``         +0.007 ns            +0.570 ns
+``s_axil_wdata[27]``        +0.007 ns            +0.557 ns
+``s_axil_wdata[29]``        +0.007 ns            +0.603 ns
+``s_axil_wstrb[1]``         +0.008 ns            +0.587 ns
+``s_axil_wstrb[2]``         +0.004 ns            +0.468 ns
+every other input           +0.008 to +0.114 ns  +0.006 to +0.118 ns
+=========================== ==================== ====================
+
+Each AXI4-Lite input has zero minimum input delay, so its hold margin is what the block's own
+input path holds. The other inputs keep 6 ps or more at ff, within 3 ps of their margin
+before, since the new and rerouted wires couple to their nets. A later change can raise more of them in the same way, from
+the spare delay cells of the clusters near the register port.

@@ -11,4 +11,7 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
+if {[info exists ::env(FLOW_PNG_AREA)]} {
+    lappend options -area $::env(FLOW_PNG_AREA)
+}
 save_image -width $::env(FLOW_PNG_WIDTH) {*}$options $::env(FLOW_PNG)

@@ -56,3 +56,35 @@ revc-metal-eco: $(REVC_METAL_DIR)/6_final.gds
 
 revc-metal-signoff: revc-metal-eco
 	signoff run signoff/beas_rre_revc_metal.toml $(SIGNOFF_ARGS)
+
+# picture of the changed area: the spares taken and the endpoints they now drive
+.PHONY: revc-metal-picture
+revc-metal-picture: $(REVC_METAL_DIR)/beas_rre_revc_metal.png
+$(REVC_METAL_DIR)/beas_rre_revc_metal.png: $(REVC_METAL_DIR)/6_final.odb flow/picture_route.tcl scripts/eco_area.py
+	area=$$(python3 scripts/eco_area.py --def $(REVC_METAL_DIR)/6_final.def \
+	    $$(awk '{ print $$4; sub(/\/[^\/]*$$/, "", $$2); print $$2 }' $(REVC_METAL_DIR)/1_patch.txt)) && \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(REVC_METAL_DIR)/6_final.def FLOW_PNG=$@ FLOW_PNG_WIDTH=720 FLOW_PNG_AREA="$$area" \
+	openroad -no_init -no_splash -exit flow/picture_route.tcl > $(REVC_METAL_FLOW)/picture_route.log 2>&1 \
+	    || { tail -20 $(REVC_METAL_FLOW)/picture_route.log; exit 1; }
+
+# the change's wires extracted as the views of revision C were
+$(REVC_METAL_FLOW)/rcx/6_final_fast.spef: $(REVC_METAL_DIR)/6_final.odb flow/extract.tcl
+	mkdir -p $(dir $@)
+	EXTRACT_DEF=$(REVC_METAL_DIR)/6_final.def EXTRACT_STEM=$(REVC_METAL_FLOW)/rcx/6_final EXTRACT_CORNERS="fast $(RC_RULES_MIN)" \
+	$(EXTRACT) > $(REVC_METAL_FLOW)/rcx/extract.log 2>&1 || { tail -20 $(REVC_METAL_FLOW)/rcx/extract.log; exit 1; }
+
+# hold at the fast corner from each AXI4-Lite input, before and after the change, each mode alone
+.PHONY: revc-metal-port-hold
+revc-metal-port-hold: $(REVC_METAL_DIR)/6_final.odb $(REVC_METAL_FLOW)/rcx/6_final_fast.spef scripts/port_hold.tcl | revc-views
+	status=0; for stage in before after; do for mode in $(REVC_METAL_MODES); do \
+	  if [ $$stage = before ]; then db=$(REVC_FINAL).odb; spef=$(REVC_HANDOFF)/$(TOP)_fast.spef; \
+	  else db=$(REVC_METAL_DIR)/6_final.odb; spef=$(REVC_METAL_FLOW)/rcx/6_final_fast.spef; fi; \
+	  REPORT_DB=$$db REPORT_SPEF=$$spef REPORT_MODE=$$mode REPORT_SDC=$(F83_SDC_DIR)/$(TOP)_$$mode.sdc \
+	  REPORT_PORTS='s_axil_*' REPORT_OUT=$(REVC_METAL_FLOW)/port_hold_$${stage}_$$mode.txt \
+	  $(PNR) -log $(REVC_METAL_FLOW)/port_hold_$${stage}_$$mode.log scripts/port_hold.tcl > /dev/null 2>&1 || status=1; \
+	done; done; test $$status -eq 0
+	paste -d ' ' $(REVC_METAL_FLOW)/port_hold_before_func.txt $(REVC_METAL_FLOW)/port_hold_after_func.txt \
+	    $(REVC_METAL_FLOW)/port_hold_before_shift.txt $(REVC_METAL_FLOW)/port_hold_after_shift.txt \
+	    | awk '{ printf "%-20s func %+.4f -> %+.4f  shift %+.4f -> %+.4f\n", $$2, $$3, $$7, $$11, $$15 }' \
+	    > $(REVC_METAL_FLOW)/port_hold.txt
+	cat $(REVC_METAL_FLOW)/port_hold.txt

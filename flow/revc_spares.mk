@@ -85,3 +85,9 @@ revc-spare-report-fails: $(REVC_SPARE_TXT) $(addprefix $(REVC_SPARE_FAILS)/,no_c
 ci-revc-spares: $(REVC_DIR)/3_place.odb
 	$(MAKE) --no-print-directory revc-spare-report-fails REVC_SPARE_DEF=$(REVC_DIR)/3_place.def \
 	    REVC_SPARE_OUT=$(REVC_DIR)/flow/reports/placed
+
+# picture of the final layout's cells with the spare clusters marked
+.PHONY: revc-spare-picture
+revc-spare-picture: $(REVC_DIR)/beas_rre_revc_spares.png
+$(REVC_DIR)/beas_rre_revc_spares.png: $(REVC_DIR)/6_final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --final $(REVC_DIR)/6_final.def --mark spare_ --lef $(SRAM_LEF) --out $@
