@@ -59,3 +59,18 @@ beas_rre_revb,setup_slack_ns,0.608496
 beas_rre_revb,synth_cells,41219
 beas_rre_revb,timed_endpoints,41493
 beas_rre_revb,wire_length_um,3.35799e+06
+beas_rre_revc,bench_round_cycles,17241
+beas_rre_revc,bench_slot_cycles,1078
+beas_rre_revc,cell_area_um2,562063
+beas_rre_revc,core_area_um2,6.07734e+06
+beas_rre_revc,die_area_um2,6.18342e+06
+beas_rre_revc,excepted_endpoints,1942
+beas_rre_revc,exceptions,8
+beas_rre_revc,hold_slack_ns,0.015091
+beas_rre_revc,max_delays_ns,112.083
+beas_rre_revc,period_ns,12.019
+beas_rre_revc,power_mw,107.666
+beas_rre_revc,setup_slack_ns,0.629837
+beas_rre_revc,synth_cells,42109
+beas_rre_revc,timed_endpoints,41493
+beas_rre_revc,wire_length_um,3.4299e+06
