@@ -432,10 +432,11 @@ to the logic, and connects its output to the loads it takes over. A spare flop a
   flop's ``Q``. The chain is then one flop longer, and the scan patterns must be regenerated.
 
 A metal-only change may touch the masks of the signal routing below the power grid: ``mcon``,
-``met1``, ``via``, ``met2``, ``via2`` and ``met3``. ``met4`` and ``met5`` carry the power grid's
-straps, and the release's ``met4`` signal wires share that mask, so a change leaves ``via3``,
-``met4``, ``via4`` and ``met5`` as they are, along with every base layer (``li1`` and below),
-fill and tap cells.
+``met1``, ``via``, ``met2``, ``via2`` and ``met3``, and ``li1`` where the landing pads of new
+``mcon`` vias on the cells' pins reach past the pins' own ``li1``. ``met4`` and ``met5`` carry the
+power grid's straps, and the release's ``met4`` signal wires share that mask, so a change leaves
+``via3``, ``met4``, ``via4`` and ``met5`` as they are, along with every cell, fill and tap cell
+and every layer below ``li1``.
 
 Revision C
 ~~~~~~~~~~

@@ -29,3 +29,13 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 031,2026-12-24,8cde663,83.2 MHz layout with routability target 0.9 (flow and own checks; not signed off),0.831 (flow),0.000,0.011 (flow),none (first and last route),0,not measured,not measured
 032,2026-12-24,43a44d3,83.2 MHz grade: placer keeps back the router's shares (SIGNOFF PASS with --record),0.929,0.000,0.014,none (first and last route),0,546330,47470
 033,2026-12-24,e61aa52,clean make signoff with --release (1.0; 1.1; 1.2; 1.3 SIGNOFF PASS),0.929,0.000,0.014,none (first and last route),0,546330,47470
+034,2026-12-24,f0c1c80,revision C first layout: spares ahead of repair; spacing rule on upper clock levels (flow and own checks; sign-off logic and timing groups only),0.875,0.000,0.018,3 edges first; none last,0,not measured,not measured
+035,2026-12-24,uncommitted,revision C without the spacing rule; upper clock levels of clkbuf_16 (flow and own checks; not signed off),not measured,not measured,not measured,none first; 1 edge last,0,not measured,not measured
+036,2026-12-24,uncommitted,revision C with spares before legalization (stopped in detailed routing; spare reach),not measured,not measured,not measured,none (first and last route),not routed,not measured,not measured
+037,2026-12-24,uncommitted,revision C with clusters in the slices' regions at 125 um (flow and own checks; not signed off),not measured,not measured,not measured,1 edge first; none last,0,not measured,not measured
+038,2026-12-24,af71fa8,revision C at three points of placement for the spares (flow and clock reports; not signed off),not measured,not measured,not measured,none (first and last route),0,not measured,not measured
+039,2026-12-24,af71fa8,revision C with early clk_core leaves delayed (flow and own checks; spare report failed),0.481 (flow),0.000,not measured,none (first and last route),0,not measured,not measured
+040,2026-12-24,uncommitted,revision C with the strips beside the SRAM columns covered (flow and own checks; hold spare share failed),not measured,not measured,not measured,2 edges first; 1 edge last,0,not measured,not measured
+041,2026-12-24,26ee566,revision C with met3 kept back 12% at global routing (flow and own checks; pair skew 0.457 ns),0.508 (flow),0.000,0.014 (flow),none (first and last route),0,not measured,not measured
+042,2026-12-24,26ee566,revision C: release 1.4 layout (own checks pass; sign-off with --record),0.630,0.000,0.015,none (first and last route),0,562063,50901
+043,2026-12-24,dce1f4b,metal-only change on revision C (sign-off; frozen base layers and via3 to met5),0.630,0.000,0.016,not measured (scratch route of 15 nets),0,562063,50901
