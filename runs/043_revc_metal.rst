@@ -31,8 +31,14 @@ Sign-off
 --------
 
 ``signoff run signoff/beas_rre_revc_metal.toml`` passed every check but ``record``, which had no
-row for the level (``build/signoff/beas_rre_revc_metal``); the run with ``--record`` that writes
-the rows is ``build/signoff/revc_metal_043b``. The frozen check against run 042's final layout::
+row for the level yet. The whole run with ``--record`` then gave SIGNOFF PASS and wrote the
+level's rows to ``runs/signoff.csv``::
+
+    PASS  frozen       9 of 9 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS beas_rre_revc_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check against run 042's final layout::
 
     base_layers 0 changes, ports 0, pins 0, pin_order 0, outline 0
     layer/via3 0 changes, layer/met4 0, layer/via4 0, layer/met5 0

@@ -74,3 +74,18 @@ beas_rre_revc,setup_slack_ns,0.629837
 beas_rre_revc,synth_cells,42109
 beas_rre_revc,timed_endpoints,41493
 beas_rre_revc,wire_length_um,3.4299e+06
+beas_rre_revc_metal,bench_round_cycles,17241
+beas_rre_revc_metal,bench_slot_cycles,1078
+beas_rre_revc_metal,cell_area_um2,562063
+beas_rre_revc_metal,core_area_um2,6.07734e+06
+beas_rre_revc_metal,die_area_um2,6.18342e+06
+beas_rre_revc_metal,excepted_endpoints,1942
+beas_rre_revc_metal,exceptions,8
+beas_rre_revc_metal,hold_slack_ns,0.016486
+beas_rre_revc_metal,max_delays_ns,112.083
+beas_rre_revc_metal,period_ns,12.019
+beas_rre_revc_metal,power_mw,107.667
+beas_rre_revc_metal,setup_slack_ns,0.629834
+beas_rre_revc_metal,synth_cells,42109
+beas_rre_revc_metal,timed_endpoints,41493
+beas_rre_revc_metal,wire_length_um,3.43126e+06
