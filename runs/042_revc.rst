@@ -39,7 +39,7 @@ Results
 =============================== ============== ==============
 figure                          1.3 (run 032)  this run
 =============================== ============== ==============
-verdict                         SIGNOFF PASS   see below
+verdict                         SIGNOFF PASS   SIGNOFF PASS
 setup at ss, func (TNS)         +0.929 ns (0)  +0.630 ns (0)
 hold, worst at ff               +0.014 ns      +0.015 ns
 power, workload                 108.04 mW      107.67 mW
@@ -93,3 +93,12 @@ wrote them (``--record``)::
     PASS  clocks       28 of 28 items passed, 787 s
     PASS  drc          3 of 3 items passed, 1627 s
     SIGNOFF FAIL beas_rre_revc (not signed off): 30 passed; failed: rebuilt; not applicable: levels, faults, record
+
+Sign-off, second whole run with the views committed (signoff run signoff/beas_rre_revc.toml
+--out build/signoff/revc_042b)::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  lvs          10 of 10 items passed, 1279 s
+    PASS  drc          3 of 3 items passed, 1918 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS beas_rre_revc: 32 passed; not applicable: levels, faults
