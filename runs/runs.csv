@@ -39,3 +39,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 041,2026-12-24,26ee566,revision C with met3 kept back 12% at global routing (flow and own checks; pair skew 0.457 ns),0.508 (flow),0.000,0.014 (flow),none (first and last route),0,not measured,not measured
 042,2026-12-24,26ee566,revision C: release 1.4 layout (own checks pass; sign-off with --record),0.630,0.000,0.015,none (first and last route),0,562063,50901
 043,2026-12-24,dce1f4b,metal-only change on revision C (sign-off; frozen base layers and via3 to met5),0.630,0.000,0.016,not measured (scratch route of 15 nets),0,562063,50901
+044,2026-12-24,2c186ad,revision C and its metal-only change rebuilt from a clean clone (DEFs byte for byte; not signed off),0.630,0.000,0.015,none (first and last route),0,562063,50901
