@@ -477,20 +477,22 @@ checks-fail: gds-fails clock-report-fails clock-pair-fails hold-buffers-fails sr
 	handoff-fails reset-crossings-fails
 
 # Sign-off from a clean checkout: every level's layout, views and own checks, one level after the
-# other, since they share the stages and views they start from, then the sign-off runs, which only
-# read what make built, SIGNOFF_JOBS at a time, each into its own folder: release 1.0, the ECO of
-# release 1.1 on its layout, revision B (release 1.2), the 83.2 MHz grade (release 1.3), revision C
-# (release 1.4) and the metal-only change shown on revision C.
+# other, since they share the stages and views they start from, and beside them the sign-off runs,
+# which only read what make built, one at a time, each into its own folder and each as soon as its
+# level's own checks have ended: release 1.0, the ECO of release 1.1 on its layout, revision B
+# (release 1.2), the 83.2 MHz grade (release 1.3), revision C (release 1.4) and the metal-only
+# change shown on revision C. A sign-off run takes up to 30 GB; three side by side were killed for
+# memory on this 48 GB machine.
 OWN_CHECKS := clock-report clock-pair hold-buffers sram-pins utilization equiv-final scan-shift xcheck reset-crossings-final
-SIGNOFF_JOBS ?= 3
 SIGNOFF_LEVELS := beas_rre beas_rre_eco1 beas_rre_revb beas_rre_f83 beas_rre_revc beas_rre_revc_metal
 LEVEL_CHECKS := eco1 revb f83 revc revc-spare-report revc-metal-eco
+# each level and the goal whose end it waits for
+SIGNOFF_AFTER := beas_rre:own beas_rre_eco1:eco1 beas_rre_revb:revb beas_rre_f83:f83 beas_rre_revc:revc \
+	beas_rre_revc_metal:revc-metal-eco
 
-# The sign-off runs stand on a line of their own, without $(MAKE), so that make -n only prints them.
+# The builds' make calls are inside the script, so that make -n only prints it.
 signoff: $(STAGE_DIR)/6_final.gds handoff
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS); echo $$? > $(FLOW_DIR)/own_checks.status
-	for goal in $(LEVEL_CHECKS); do $(MAKE) -k --no-print-directory $$goal; echo $$? > $(FLOW_DIR)/$${goal}_own_checks.status; done
-	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c 'signoff run signoff/LEVEL.toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/LEVEL_signoff.log 2>&1; echo $$? > $(FLOW_DIR)/LEVEL_signoff.status'
+	sh scripts/release_signoff.sh $(FLOW_DIR) "$(OWN_CHECKS)" "$(LEVEL_CHECKS)" "$(SIGNOFF_AFTER)" $(SIGNOFF_ARGS)
 	@for goal in own $(LEVEL_CHECKS); do echo "own checks $$goal: exit $$(cat $(FLOW_DIR)/$${goal}_checks.status 2>/dev/null || cat $(FLOW_DIR)/$${goal}_own_checks.status)"; done
 	@for level in $(SIGNOFF_LEVELS); do echo "sign-off $$level: exit $$(cat $(FLOW_DIR)/$${level}_signoff.status), $$(tail -1 $(FLOW_DIR)/$${level}_signoff.log)"; done
 	@test "$$(cat $(FLOW_DIR)/own_checks.status $(LEVEL_CHECKS:%=$(FLOW_DIR)/%_own_checks.status) $(SIGNOFF_LEVELS:%=$(FLOW_DIR)/%_signoff.status) | tr -d '\n')" = \
