@@ -40,3 +40,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 042,2026-12-24,26ee566,revision C: release 1.4 layout (own checks pass; sign-off with --record),0.630,0.000,0.015,none (first and last route),0,562063,50901
 043,2026-12-24,dce1f4b,metal-only change on revision C (sign-off; frozen base layers and via3 to met5),0.630,0.000,0.016,not measured (scratch route of 15 nets),0,562063,50901
 044,2026-12-24,2c186ad,revision C and its metal-only change rebuilt from a clean clone (DEFs byte for byte; not signed off),0.630,0.000,0.015,none (first and last route),0,562063,50901
+045,2026-12-24,c10d64c,clean release run of release 1.4 (make signoff --release: six sign-off runs pass; every own check passes),0.630,0.000,0.015,none (first and last route),0,562063,50901
