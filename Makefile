@@ -688,6 +688,7 @@ include flow/f83.mk
 include flow/revc.mk
 include flow/revc_spares.mk
 include flow/revc_metal.mk
+include flow/revc1.mk
 include flow/clock_wires.mk
 include flow/peak_test.mk
 include flow/rst_rx_test.mk
