@@ -49,10 +49,10 @@ scan_in            in    8                   chain inputs
 scan_out           out   8                   chain outputs
 ================== ===== ======== ========== ================================================
 
-The pass-through is two register slices in series. Each slice takes a beat
-in every cycle in which its output is free or being taken, so the path
-carries one beat a cycle with two cycles of latency and keeps order and
-``tlast``.
+The pass-through is two register slices in series. Each slice holds up to
+two beats (an output and a skid register), so the path holds up to four
+while ``m_raw_tready`` is low. It carries one beat a cycle with two cycles of
+latency and keeps order and ``tlast``.
 
 Registers
 ---------
@@ -62,15 +62,19 @@ The byte address is 8 bits, and registers are 32-bit words at multiples of
 for write-one-to-clear and command bits. A read or write of an address not
 listed returns OKAY, reads zero and changes nothing.
 
-======= ============== ===== ============ ===============================================
+======= ============== ===== ============ ===============================================================
 offset  name           type  reset        fields
-======= ============== ===== ============ ===============================================
-0x00    CTRL           RW    0x00000000   0 enable (staged), 1 commit (write 1, reads 0)
-0x04    STATUS         RO    0x00000000   0 busy (engine holds a round), 1 held (ingest
-                                          holds an accepted round), 2 staged (staging
-                                          differs from committed since the last write)
-0x08    EVENTS         W1C   0x00000000   0 done (a round finished), 1 dropped (a round
-                                          was dropped by the ingest)
+======= ============== ===== ============ ===============================================================
+0x00    CTRL           RW    0x00000000   0 enable (staged), 1 commit (write 1, reads 0). A commit takes
+                                          the enable bit written with it, or the staged one when byte 0
+                                          is not strobed.
+0x04    STATUS         RO    0x00000000   0 busy (engine holds a round), 1 held (ingest holds an accepted
+                                          round), 2 staged (set by any write to a RW register from 0x00 to
+                                          0x4C, IRQ_ENABLE included, whatever the value, and cleared by a
+                                          commit)
+0x08    EVENTS         W1C   0x00000000   0 done (a round's set was released, and its last records may
+                                          still wait on m_res_*), 1 dropped (a round was dropped by the
+                                          ingest)
 0x0C    IRQ_ENABLE     RW    0x00000000   0 done, 1 dropped
 0x10    DETECT_THR     RW    0x00001000   23:0
 0x14    NOISE_THR      RW    0x00000400   23:0
@@ -84,11 +88,11 @@ offset  name           type  reset        fields
 0x4C    TEMPLATE7      RW    0x00000000   15:0 TI[7], 31:16 TQ[7]
 0x50    DROP_COUNT     RO    0x00000000   15:0, rounds dropped, stops at 65,535
 0x54    ROUND_COUNT    RO    0x00000000   15:0, rounds finished, wraps
-0x58    PERF_SLOT_MAX  RO    0x00000000   15:0, longest slot of the last finished round,
-                                          in clk_core cycles
-0x5C    PERF_ROUND     RO    0x00000000   19:0, cycles of the last finished round
+0x58    PERF_SLOT_MAX  RO    0x00000000   15:0, longest slot of the last finished round, in clk_core
+                                          cycles, stops at 65,535
+0x5C    PERF_ROUND     RO    0x00000000   19:0, cycles of the last finished round, stops at 1,048,575
 0x60    ID             RO    0x52524501   block identifier and version
-======= ============== ===== ============ ===============================================
+======= ============== ===== ============ ===============================================================
 
 All RW registers from 0x00 to 0x4C are staging registers and read back as
 staged. The committed set is not readable. EVENTS is set in ``clk_cfg`` from
@@ -96,6 +100,10 @@ the core's event pulses. DROP_COUNT, ROUND_COUNT, PERF_SLOT_MAX and PERF_ROUND
 count in ``clk_core`` and are read through the timed ``clk_cfg``/``clk_core``
 path, so ``rst_core_n`` clears them and ``rst_cfg_n`` does not. A read returns
 the value from before the ``clk_core`` edge on which the read is sampled.
+
+An address that is not a multiple of 4 is not listed. Bits outside the
+listed fields read as zero and ignore writes. A write to a read-only register
+returns OKAY and changes nothing.
 
 Where requests meet
 -------------------
@@ -120,10 +128,15 @@ the ingest and the engine at a set swap            The swap happens only when a 
                                                    is idle and the committed ``enable`` is set. Until then
                                                    the ingest holds its round and reads nothing more.
 a round accepted while rst_cfg_n holds enable 0    The round waits in the fill set until enable is committed.
-first access after a reset                         The port is not ready until the third rising edge of its
-                                                   clock after the reset input rises. An access that is
-                                                   presented in the first cycle after the reset is taken then,
-                                                   and behaves as any other.
+first access after a reset                         A port is not ready until the third rising edge of its
+                                                   clock after the reset input rises, and the register write
+                                                   channel (``awready``, ``wready``) not until the fifth. An
+                                                   access presented in the first cycle after the reset waits,
+                                                   and is then taken and answered once, as any other.
+``rst_cfg_n`` asserted                             ``s_axil_bvalid`` falls at once and stays low until a new
+                                                   write is accepted after the release. A write whose
+                                                   ``awready`` and ``wready`` are already high is performed
+                                                   on the next ``clk_cfg`` edge without a response.
 ================================================== ===========================================================
 
 Records

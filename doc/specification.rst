@@ -38,12 +38,16 @@ before it is offered to the engine, and the FIFO is not read in that time.
   tap is tap 0.
 * Tap 2,047 without ``s_cir_tlast`` drops the round in the same way. Taps are
   then discarded up to and including the next one with ``s_cir_tlast``, and
-  the tap after that is tap 0.
-* A reset of either side of the CIR FIFO drops the round in flight if it has
-  at least one tap, and counts it, unless ``rst_core_n`` itself is asserted
-  (the count then restarts). A round that is still waiting after its last
-  tap counts as in flight. The tail of a round cut by a reset ends with an
-  early ``s_cir_tlast``, so it is dropped by the first rule.
+  the tap after that is tap 0. A reset ends the discard and counts nothing
+  more.
+* A reset of either side of the CIR FIFO drops the round in flight and counts
+  it, unless ``rst_core_n`` itself is asserted (the count then restarts). A
+  round is counted once the ingest has read one of its taps. Taps still in
+  the CIR FIFO when the reset comes are discarded without a count. A round in
+  its three-cycle wait counts as in flight, but a round already offered to
+  the engine is kept and processed when only ``rst_rx_n`` is asserted. The
+  tail of a round cut by a reset ends with an early ``s_cir_tlast``, so it is
+  dropped by the first rule.
 
 A dropped round's set is never handed to the engine, and the ingest refills
 the same set.
@@ -286,7 +290,7 @@ alpha times the template at lag Lp, cI(Lp) is alpha times the template energy
 E_T = sum of TI^2 + TQ^2, so firmware sets RECIP = round(2^(AMP_SHIFT + 27) /
 E_T) and picks the largest AMP_SHIFT for which RECIP lies below 65,536, so
 that RECIP keeps the most bits. For example a template with parts near 16,384
-has E_T near 2^32, and AMP_SHIFT = 19 gives RECIP = 16,384. Because a
+has E_T near 2^32, and AMP_SHIFT = 20 gives RECIP = 32,768. Because a
 saturates at 32,767, about eight times the template, a template whose largest
 part is small leaves part of a strong responder in the residual. Firmware
 should keep the largest template part at 4,096 or more.
@@ -355,7 +359,9 @@ cycles, and a round of 16 such slots at most 17,600, inside the minimum round
 interval of 1 ms (75,000 cycles). A slot is counted from the cycle its first
 pass starts to the cycle the next slot's first pass starts (for slot 15, the
 cycle the set is released). A round is counted from its take to its release.
-Both counts assume that ``m_res_tready`` is held high. The engine keeps the
+Both counts assume that ``m_res_tready`` is held high. ROUND_COUNT and
+``STATUS.busy`` change at the release, when up to eight of the round's records
+may still wait on ``m_res_*``. The engine keeps the
 longest slot of the last finished round in ``PERF_SLOT_MAX`` and the length of
 that round in ``PERF_ROUND``; the testbench reads them and prints ``FIGURE slot_cycles N``
 and ``FIGURE round_cycles N``.
@@ -363,10 +369,12 @@ and ``FIGURE round_cycles N``.
 The lanes are lag-parallel. With N lanes (parameter ``LANES``, 3 to 5) a lane
 computes one lag of a group of N, one template tap per cycle, so a group
 takes eight cycles, and a pass covers lags 0 to 130 in ceil(131 / N) groups
-(264 cycles with four lanes). That leaves 11 cycles a pass for pipeline fill,
-drain and the scaling between passes. The loop from SRAM read to residual
-write-back takes at most six cycles, and the peak compare-select across lanes
-takes one.
+(264 cycles with four lanes). A slot of four passes then takes at most
+``4 (8 ceil(131 / N) + 11)`` cycles, which is 1,452 with three lanes and 908
+with five. The 11 cycles a pass, for pipeline fill, drain and the scaling
+between passes, are an average over the slot, not a budget for each pass. The
+loop from SRAM read to residual write-back takes at most six cycles, and the
+peak compare-select across lanes takes one.
 
 The boundary zone costs nothing with four lanes, whose last group (lags 128
 to 131) already held lags 129 and 130 in release 1.0. With three or five
@@ -421,12 +429,25 @@ paths cover, and can never clear them inside the sampling domain's setup and
 hold window. The committed configuration's data have no reset, so a take
 always copies stable values.
 
-The register write channel (the write handshake flops and the staging
-registers) also resets synchronously from that copy, so ``rst_cfg_n`` clears
-them on the second or third ``clk_cfg`` edge after it falls, never near an
-edge. A commit therefore copies either the whole staging set or nothing. An
-asynchronous clear there could meet a commit edge and leave a mixed committed
-set that a take copies before the committed ``enable`` is cleared.
+The write handshake flops and the staging registers also reset
+synchronously from that copy, so ``rst_cfg_n`` clears them on the second or
+third ``clk_cfg`` edge after it falls, never near an edge. A commit therefore
+copies either the whole staging set or nothing. An asynchronous clear there
+could meet a commit edge and leave a mixed committed set that a take copies
+before the committed ``enable`` is cleared. The clear needs ``clk_cfg`` to run
+while ``rst_cfg_n`` is low.
+
+The write channel itself shuts as soon as ``rst_cfg_n`` is asserted, for a
+pulse of any width, even one that no ``clk_cfg`` edge falls inside.
+``s_axil_bvalid`` is low from the assertion, and no new write starts until
+the synchronous copy has released. A write whose ``awready`` and ``wready``
+were already high when ``rst_cfg_n`` fell is still performed on the next
+``clk_cfg`` edge, and a commit in it is made whole. Its response is not shown,
+because the master is expected to be reset with the block. ``awready`` and
+``wready`` are low from that edge. After ``rst_cfg_n`` rises, the reset
+synchronizer releases on the second ``clk_cfg`` rising edge and the
+synchronous copy after the fourth. ``s_axil_bvalid`` stays low until a new
+write is accepted.
 
 The CIR FIFO's read side is held in reset by either ``rst_core_n`` or
 ``rst_rx_n``, and its write side by either, each released in its own domain.
@@ -451,23 +472,35 @@ reset            effect
 ``rst_core_n``   Both FIFO sides empty. The engine drops its round, the shadows
                  return to their defaults, the record FIFO empties and the ingest
                  owns set A again. ``m_res_tvalid`` is low during the reset. The
-                 core counters (DROP_COUNT, ROUND_COUNT, PERF_*) clear. The
-                 staging and committed registers keep their values; events in
-                 flight may be lost, but no event is raised by the reset.
-``rst_cfg_n``    Staging registers, committed ``enable``, status, events and
-                 ``irq`` return to their defaults, the write channel and
-                 staging from the second or third ``clk_cfg`` edge. The
-                 AXI4-Lite port is not ready during the reset (the write
-                 channel from that edge). The engine finishes its round on its
-                 shadows, and takes no new round until ``enable`` is committed
-                 again. Records keep flowing.
+                 core counters (DROP_COUNT, ROUND_COUNT, PERF_*),
+                 ``STATUS.busy`` and ``STATUS.held`` clear on the second or
+                 third ``clk_core`` edge after the fall, which after a shorter
+                 pulse follows the release. A read before then returns the old
+                 values. The staging and committed registers keep their
+                 values. Events in flight may be lost, but no event is raised
+                 by the reset.
+``rst_cfg_n``    Events, ``STATUS.staged`` and ``irq`` clear at once.
+                 ``s_axil_bvalid`` falls at once and the write channel starts
+                 no new write, but a write whose ``awready`` and ``wready``
+                 are already high is performed on the next ``clk_cfg`` edge
+                 without a response. The write handshake, the staging
+                 registers and the committed ``enable`` return to their
+                 defaults on the second or third ``clk_cfg`` edge. The read
+                 channel is not ready during the reset. The engine finishes
+                 its round on its shadows, and takes no new round until
+                 ``enable`` is committed again. Records keep flowing.
 ``rst_fab_n``    Both slices empty. ``s_raw_tready`` and ``m_raw_tvalid`` are low
                  during the reset.
 ================ ==================================================================
 
-No port accepts a transfer while the logic behind it is in reset. A port
-becomes ready at the earliest on the third rising edge of its clock after
-its reset input rises.
+No port accepts a transfer while the logic behind it is in reset. A register
+write that the port had already captured when ``rst_cfg_n`` falls (its
+``awready`` and ``wready`` high) is still performed, as the table says. A port
+becomes ready at the earliest on the third rising edge of its clock after its
+reset input rises. The register write channel
+waits for the synchronous copy of its reset, so ``awready`` and ``wready``
+rise on the fifth edge at the earliest. A write presented in the first cycle
+after the release waits, and is then taken and answered once, as any other.
 
 Modes and test
 --------------
