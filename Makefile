@@ -510,7 +510,7 @@ check-floorplan-fails: $(STAGE_DIR)/3_place.odb
 	grep 'FAIL  die .* fixed at' $(FLOW_DIR)/grown.txt
 
 # CI: the bench, its mutants and coverage, the model's own test, the flow through placement with its checks,
-# equivalence of the placed netlist and the early sign-off run on the placed layout
+# equivalence of the placed netlist, and the early sign-off run of every level (flow/ci_levels.mk)
 SIGNOFF_CONFIG := signoff/beas_rre.toml
 # The three levels' bench runs and the flow go side by side: CI_JOBS make jobs, each bench run with
 # CI_BENCH_JOBS workers, the layout stages with THREADS.
@@ -519,7 +519,8 @@ CI_BENCH_JOBS ?= 4
 CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench ci-f83-bench ci-revc ci-revc-spares revb-read-gate revb-read-gate-fails \
 	peak-magnitude peak-magnitude-fails peak-sum-mutant peak-sum-mutant-fails rst-rx-last rst-rx-last-fails \
 	survivor-tests survivor-tests-fails survivor-mutants \
-	ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails
+	ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails \
+	ci-early-eco1 ci-early-revb ci-early-f83 ci-early-revc ci-early-revc-metal ci-early-revc1 ci-revc1-flow ci-revc1-equiv
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
@@ -536,7 +537,7 @@ ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_boundary_limits.py
 
 ci-early: $(STAGE_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_place.def --out build/signoff/ci-early
+	$(call ci_early,beas_rre,$(STAGE_DIR)/3_place.def)
 
 # synthesis through placement, failing on open constraints, illegal macros and a broken grid
 ci-flow: $(STAGE_DIR)/3_place.odb
@@ -689,6 +690,7 @@ include flow/revc.mk
 include flow/revc_spares.mk
 include flow/revc_metal.mk
 include flow/revc1.mk
+include flow/ci_levels.mk
 include flow/clock_wires.mk
 include flow/peak_test.mk
 include flow/rst_rx_test.mk

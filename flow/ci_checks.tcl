@@ -42,10 +42,41 @@ proc chain_step {net chain} {
     }
     return {open {}}
 }
+
+# check_setup's text without the pins of spare cells, and without a warning that listed only those
+proc drop_spare_pins {text prefix} {
+    set blocks {{{} {}}}
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {[string is space [string index $line 0]]} {
+            lset blocks end 1 [linsert [lindex $blocks end 1] end [string trim $line]]
+        } else {
+            lappend blocks [list $line {}]
+        }
+    }
+    set kept {}
+    foreach block $blocks {
+        lassign $block header pins
+        set others [lsearch -all -inline -not -glob $pins $prefix*]
+        if {$header ne "" && (![llength $pins] || [llength $others])} {
+            lappend kept $header
+        }
+        lappend kept {*}$others
+    }
+    return [join $kept "\n"]
+}
+
 proc fail {what} {
     global failures
     lappend failures $what
     puts "ci_checks: FAIL $what"
+}
+
+# Spare flops (CHECK_SPARES names their prefix) have their clock tied off and stand on no chain,
+# so neither check_setup nor the chain check counts them.
+set spares ""
+if {[info exists ::env(CHECK_SPARES)]} {
+    set spares $::env(CHECK_SPARES)
 }
 
 # constraints: no name that matches nothing, no open endpoint, in each mode as sign-off reads it
@@ -59,6 +90,9 @@ foreach line [split $text "\n"] {
 }
 with_output_to_variable text [list check_setup -verbose]
 puts $text
+if {$spares ne ""} {
+    set text [drop_spare_pins $text $spares]
+}
 if {[string trim $text] ne ""} {
     fail "$mode check_setup is not clean"
 }
@@ -156,10 +190,17 @@ if {$mode eq "func"} {
             puts "ci_checks: chain $chain on $clock holds $length flops"
         }
     }
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $seen $inst]} {
-            fail "scan flop [$inst getName] is on no chain"
+        if {[$inst findITerm SCD] eq "NULL" || [dict exists $seen $inst]} continue
+        if {$spares ne "" && [string match $spares* [$inst getName]]} {
+            incr spare_flops
+            continue
         }
+        fail "scan flop [$inst getName] is on no chain"
+    }
+    if {$spares ne ""} {
+        puts "ci_checks: $spare_flops spare flops ($spares*) on no chain"
     }
 
     foreach net [list $pdn(power_net) $pdn(ground_net)] {

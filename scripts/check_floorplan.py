@@ -7,7 +7,9 @@ import subprocess
 import sys
 
 SETTINGS_DUMP = r"""
-source [lindex $argv end]
+foreach path [lrange $argv 1 end] {
+    source $path
+}
 foreach array {fp pins route kit} {
     foreach key [lsort [array names $array]] {
         puts "$array\t$key\t[string map {"\n" " "} [set ${array}($key)]]"
@@ -28,16 +30,18 @@ class Check:
             self.failures += 1
 
 
-def read_settings(path):
+def read_settings(paths):
     try:
-        text = subprocess.run(["tclsh", "-", path], input=SETTINGS_DUMP, capture_output=True,
+        text = subprocess.run(["tclsh", "-", *paths], input=SETTINGS_DUMP, capture_output=True,
                               text=True, check=True).stdout
     except (OSError, subprocess.CalledProcessError) as error:
-        sys.exit(f"check_floorplan: can't read {path}: {error}")
+        sys.exit(f"check_floorplan: can't read {' '.join(paths)}: {error}")
     settings = {}
     for line in text.splitlines():
         array, key, value = line.split("\t", 2)
         settings[(array, key)] = value
+    if not any(array == "fp" for array, key in settings):
+        sys.exit(f"check_floorplan: {' '.join(paths)} set no floorplan values; give flow/settings.tcl first")
     return settings
 
 
@@ -126,7 +130,8 @@ def grow_die(text, output):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings, then a level's own, sourced in this order")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for sizes")
     parser.add_argument("--turn-macro", metavar="OUT",
                         help="only write a copy of the DEF with the first macro turned, for the check to refuse")
