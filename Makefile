@@ -480,15 +480,15 @@ checks-fail: gds-fails clock-report-fails clock-pair-fails hold-buffers-fails sr
 # other, since they share the stages and views they start from, and beside them the sign-off runs,
 # which only read what make built, one at a time, each into its own folder and each as soon as its
 # level's own checks have ended: release 1.0, the ECO of release 1.1 on its layout, revision B
-# (release 1.2), the 83.2 MHz grade (release 1.3), revision C (release 1.4) and the metal-only
-# change shown on revision C. A sign-off run takes up to 30 GB; three side by side were killed for
+# (release 1.2), the 83.2 MHz grade (release 1.3), revision C (release 1.4), the metal-only
+# change shown on revision C and revision C1 (release 1.5). A sign-off run takes up to 30 GB; three side by side were killed for
 # memory on this 48 GB machine.
 OWN_CHECKS := clock-report clock-pair hold-buffers sram-pins utilization equiv-final scan-shift xcheck reset-crossings-final
-SIGNOFF_LEVELS := beas_rre beas_rre_eco1 beas_rre_revb beas_rre_f83 beas_rre_revc beas_rre_revc_metal
-LEVEL_CHECKS := eco1 revb f83 revc revc-spare-report revc-metal-eco
+SIGNOFF_LEVELS := beas_rre beas_rre_eco1 beas_rre_revb beas_rre_f83 beas_rre_revc beas_rre_revc_metal beas_rre_revc1
+LEVEL_CHECKS := eco1 revb f83 revc revc-spare-report revc-metal-eco revc1
 # each level and the goal whose end it waits for
 SIGNOFF_AFTER := beas_rre:own beas_rre_eco1:eco1 beas_rre_revb:revb beas_rre_f83:f83 beas_rre_revc:revc \
-	beas_rre_revc_metal:revc-metal-eco
+	beas_rre_revc_metal:revc-metal-eco beas_rre_revc1:revc1
 
 # The builds' make calls are inside the script, so that make -n only prints it.
 signoff: $(STAGE_DIR)/6_final.gds handoff
@@ -520,7 +520,8 @@ CI_PARTS := ci-bench ci-eco1-bench ci-revb-bench ci-f83-bench ci-revc ci-revc-sp
 	peak-magnitude peak-magnitude-fails peak-sum-mutant peak-sum-mutant-fails rst-rx-last rst-rx-last-fails \
 	survivor-tests survivor-tests-fails survivor-mutants \
 	ci-model ci-flow equiv-place ci-early reset-crossings reset-crossings-fails \
-	ci-early-eco1 ci-early-revb ci-early-f83 ci-early-revc ci-early-revc-metal ci-early-revc1 ci-revc1-flow ci-revc1-equiv
+	ci-early-eco1 ci-early-revb ci-early-f83 ci-early-revc ci-early-revc-metal ci-early-revc1 ci-revc1-flow ci-revc1-equiv \
+	ci-revc1-bench revc1-rst-cfg-write revc1-rst-cfg-write-fails
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)

@@ -82,7 +82,6 @@
       "+test=rst_rx",
       "+test=rst_core",
       "+test=rst_cfg",
-      "+test=rst_cfg_write",
       "+test=rst_fab",
       "+test=fast",
       "+test=backpressure",
