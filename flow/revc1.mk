@@ -37,24 +37,20 @@ $(REVC1_SRC)/tb/applied: $(REVC1_DIR)/tb.sum
 	patch -d $(REVC1_SRC) -p1 -s --no-backup-if-mismatch < revc1/tb.patch
 	touch $@
 
-include tools/revc1.mk
+# The grade's synthesized netlist with the change's five gates added as new cells, by the same
+# script: the netlist that sign-off proves the layout equal to (files.synth). A resynthesis of the
+# mended RTL builds the lanes' partial products anew, which that proof leaves undecided.
+$(REVC1_DIR)/1_synth.v: $(F83_DIR)/1_synth.v flow/revc1/settings.tcl flow/revc1/patch.tcl $(REVC_COMMON) $(VIEWS)
+	mkdir -p $(REVC1_FLOW)
+	ECO_NETLIST=$< ECO_OUT=$(REVC1_DIR)/1_synth \
+	$(PNR) -log $(REVC1_FLOW)/1_synth.log flow/revc1/patch.tcl > /dev/null 2>&1 || { tail -20 $(REVC1_FLOW)/1_synth.log; exit 1; }
+	cat $(REVC1_DIR)/1_synth.txt
 
-# synthesis of the mended RTL, for the equivalence of the changed layout
-$(REVC1_FLOW)/synth.sum: FORCE $(REVC1_SRC)/rtl/applied $(VIEWS)
-	@flow/stamp.sh $@ $(REVC1_RTL_FILES) $(F83_SYNTH_SCRIPT) $(F83_SDC_FILES) $(VIEWS) $(CELL_LIB) -- $(REVC1_RTL_FILES)
-
-$(REVC1_DIR)/1_synth.v: $(REVC1_FLOW)/synth.sum $(F83_SYNTH_SDC)
-	rm -f $(REVC1_FLOW)/synth.record.json
-	mkdir -p $(REVC1_FLOW)/synth
-	SYNTH_TOP=$(TOP) SYNTH_RTL="$(REVC1_RTL_FILES)" SYNTH_SDC=$(F83_SYNTH_SDC) \
-	SYNTH_CELL_LIB=$(CELL_LIB) SYNTH_MACRO_LIB=$(SRAM_LIB) \
-	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEF=$(SRAM_LEF) \
-	SYNTH_DONT_USE_FILE=$(DONT_USE_FILE) SYNTH_NETLIST=$@ \
-	SYNTH_REFERENCE=$(REVC1_FLOW)/equiv/in/reference.v SYNTH_STAGES_DIR=$(REVC1_FLOW)/equiv/in/stages \
-	SYNTH_REPORT_DIR=$(REVC1_FLOW)/synth \
-	$(REVC1_SYNTH) > $(REVC1_FLOW)/synth.log 2>&1 || { tail -30 $(REVC1_FLOW)/synth.log; exit 1; }
-	python3 flow/count_cells.py $@ $(CELL_LIB) $(SRAM_LIB) > $(REVC1_FLOW)/synth/units.txt
-	cat $(REVC1_FLOW)/synth/units.txt
+# that netlist against the mended RTL
+.PHONY: revc1-equiv-synth
+revc1-equiv-synth: $(REVC1_DIR)/1_synth.v $(REVC1_SRC)/rtl/applied
+	EQUIV_DIR=$(REVC1_FLOW)/equiv_synth EQUIV_NETLIST=$< EQUIV_TOP=$(TOP) EQUIV_LIBS="$(CELL_LIB) $(SRAM_LIB)" \
+	EQUIV_RTL="$(REVC1_RTL_FILES)" EQUIV_SCAN=1 $(EQUIV)
 
 # The change on revision C's final layout: the spare gates wired in, their nets routed on met1 to
 # met3 with every other wire held, the routed nets spliced into the patched DEF, then checked and
@@ -159,7 +155,7 @@ revc1-xcheck: $(REVC1_DIR)/1_synth.v
 	exit $$status
 
 revc1-checks: $(REVC1_FINAL).odb
-	$(MAKE) -k --no-print-directory $(REVC1_CHECK_TARGETS) revc1-clock-report revc1-reset-crossings-final revc1-xcheck \
+	$(MAKE) -k --no-print-directory $(REVC1_CHECK_TARGETS) revc1-equiv-synth revc1-clock-report revc1-reset-crossings-final revc1-xcheck \
 	    revc1-rst-cfg-write revc1-rst-cfg-write-fails; \
 	    echo $$? > $(REVC1_FLOW)/checks.status
 	@test "$$(cat $(REVC1_FLOW)/checks.status)" = 0

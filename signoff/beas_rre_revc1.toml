@@ -5,7 +5,8 @@ design = "revc1/design.json"
 [vars]
 sdc_dir = "constraints/f83"
 
-# revision C with the mend wired from spare cells, by make revc1-layout; the mended RTL resynthesized
+# revision C with the mend wired from spare cells, by make revc1-layout, and the grade's synthesized
+# netlist with the same five gates added, which make revc1-equiv-synth proves equal to the mended RTL
 [files]
 synth = "build/revc1/1_synth.v"
 def = "build/revc1/6_final.def"

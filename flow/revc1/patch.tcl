@@ -1,12 +1,20 @@
 # Revision C1: the write channel's reset mend wired from the spare cells of one cluster. It runs on
-# revision C's routed database and, in CI, on its placed one.
+# revision C's routed database and, in CI, on its placed one. On the grade's synthesized netlist
+# (ECO_NETLIST), which has no spares, it adds the same gates as new cells instead, for the netlist
+# that the layout is proved equal to.
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
 read_views
-read_db $::env(ECO_DB)
+if {[info exists ::env(ECO_NETLIST)]} {
+    read_verilog $::env(ECO_NETLIST)
+    link_design $::env(TOP)
+} else {
+    read_db $::env(ECO_DB)
+}
 set block [ord::get_db_block]
+set new_cells [info exists ::env(ECO_NETLIST)]
 
 proc find_one_inst {block pattern} {
     set found {}
@@ -70,7 +78,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The cluster nearest the touched instances that holds every gate's kind
+# The cluster nearest the touched instances that holds every gate's kind, or new cells
 set x 0
 set y 0
 foreach inst $near {
@@ -97,12 +105,19 @@ dict for {cluster spares} $clusters {
         set best [list $cluster $distance]
     }
 }
-if {$best eq ""} {
+if {$new_cells} {
+    set free {}
+    foreach {gate master inputs} $revc1(gates) {
+        lappend free [odb::dbInst_create $block [[ord::get_db] findMaster $master] $revc1(net_prefix)$gate]
+    }
+    utl::info FLW 405 "[llength $free] new cells"
+} elseif {$best eq ""} {
     utl::error FLW 403 "no cluster holds every spare that the change needs"
+} else {
+    lassign $best cluster distance
+    set free [dict get $clusters $cluster]
+    utl::info FLW 404 "cluster $cluster, [format %.1f [expr {$distance / double([$block getDefUnits])}]] um from the touched cells"
 }
-lassign $best cluster distance
-set free [dict get $clusters $cluster]
-utl::info FLW 404 "cluster $cluster, [format %.1f [expr {$distance / double([$block getDefUnits])}]] um from the touched cells"
 
 # gates
 set changed {}
@@ -113,18 +128,23 @@ foreach {gate master inputs} $revc1(gates) {
     set cell [lindex $free $index]
     set free [lreplace $free $index $index]
     lappend used [$cell getName]
+    set tie NULL
     foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             set tie [$iterm getNet]
         }
     }
     $cell setDoNotTouch 0
-    $tie setDoNotTouch 0
-    dict set changed [$tie getName] 1
+    if {$tie ne "NULL"} {
+        $tie setDoNotTouch 0
+        dict set changed [$tie getName] 1
+    }
     foreach {pin source} $inputs {
         set net [dict get $nets $source]
         set iterm [$cell findITerm $pin]
-        $iterm disconnect
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
         $iterm connect $net
         dict set changed [$net getName] 1
     }
@@ -137,7 +157,9 @@ foreach {gate master inputs} $revc1(gates) {
     dict set nets $gate $output
     dict set changed [$output getName] 1
     $cell setDoNotTouch 1
-    $tie setDoNotTouch 1
+    if {$tie ne "NULL"} {
+        $tie setDoNotTouch 1
+    }
     puts $log "gate $gate [$cell getName] $master $inputs"
 }
 
@@ -162,6 +184,15 @@ foreach {gate move} $revc1(moves) {
             }
         }
         set source [[lindex $loads 0] getNet]
+        # Without an output buffer (a synthesized netlist) the port itself moves.
+        if {![regexp {__(buf|clkbuf)_} [[$buffer getMaster] getName]]} {
+            set bterm [$block findBTerm $name]
+            set source [$bterm getNet]
+            $bterm disconnect
+            $bterm connect $target
+            puts $log "move port $name [$source getName] -> [$target getName]"
+            set loads {}
+        }
     }
     foreach iterm $loads {
         $iterm disconnect
@@ -183,6 +214,8 @@ set file [open $::env(ECO_OUT).nets w]
 puts $file [join [dict keys $changed] "\n"]
 close $file
 
-write_def $::env(ECO_OUT).def
 write_verilog $::env(ECO_OUT).v
-write_db $::env(ECO_OUT).odb
+if {!$new_cells} {
+    write_def $::env(ECO_OUT).def
+    write_db $::env(ECO_OUT).odb
+}
