@@ -108,7 +108,7 @@ dict for {cluster spares} $clusters {
 if {$new_cells} {
     set free {}
     foreach {gate master inputs} $revc1(gates) {
-        lappend free [odb::dbInst_create $block [[ord::get_db] findMaster $master] $revc1(net_prefix)$gate]
+        lappend free [odb::dbInst_create $block [[ord::get_db] findMaster $master] $revc1(net_prefix)${gate}_cell]
     }
     utl::info FLW 405 "[llength $free] new cells"
 } elseif {$best eq ""} {
