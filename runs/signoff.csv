@@ -74,6 +74,21 @@ beas_rre_revc,setup_slack_ns,0.629837
 beas_rre_revc,synth_cells,42109
 beas_rre_revc,timed_endpoints,41493
 beas_rre_revc,wire_length_um,3.4299e+06
+beas_rre_revc1,bench_round_cycles,17241
+beas_rre_revc1,bench_slot_cycles,1078
+beas_rre_revc1,cell_area_um2,562063
+beas_rre_revc1,core_area_um2,6.07734e+06
+beas_rre_revc1,die_area_um2,6.18342e+06
+beas_rre_revc1,excepted_endpoints,1948
+beas_rre_revc1,exceptions,8
+beas_rre_revc1,hold_slack_ns,0.014773
+beas_rre_revc1,max_delays_ns,112.083
+beas_rre_revc1,period_ns,12.019
+beas_rre_revc1,power_mw,107.666
+beas_rre_revc1,setup_slack_ns,0.629837
+beas_rre_revc1,synth_cells,42114
+beas_rre_revc1,timed_endpoints,41493
+beas_rre_revc1,wire_length_um,3.43035e+06
 beas_rre_revc_metal,bench_round_cycles,17241
 beas_rre_revc_metal,bench_slot_cycles,1078
 beas_rre_revc_metal,cell_area_um2,562063
