@@ -245,6 +245,28 @@ README lists the row as open.
        copy with the wait forced clear shows that such a split would drop
        the round with no sign. ``make rst-rx-last-fails`` shows the bench
        refusing three broken copies.
+   * - S8
+     - S6's synchronous reset leaves the write channel open while the reset
+       copy still clears it. After an ``rst_cfg_n`` pulse with no ``clk_cfg``
+       edge inside, a write presented at once is taken on the third edge
+       after the release, the edge on which the copy clears the handshake and
+       the staging bytes, so it lands nowhere and is never answered.
+       ``s_axil_bvalid`` stays high for two or three edges of a reset, and a
+       response waiting at a short pulse shows after the release with no
+       write outstanding.
+     - serious
+     - The write channel starts no write while the synchronized reset or its
+       copy is low, and ``s_axil_bvalid`` is gated by the same term, so the
+       channel is shut and BVALID low from the assertion until the copy
+       releases. The synchronous reset of S6 stays. Revision C1, a
+       metal-only change on revision C.
+     - Bench run ``regs`` (and ``+test=rst_cfg_write`` alone, ``make
+       revc1-rst-cfg-write``): pulses with no ``clk_cfg`` edge and with one,
+       a write presented in the first or second cycle after the release, and
+       a response waiting at a short pulse and at an eight-cycle reset; every
+       write taken is answered once, BVALID is low during the reset and never
+       high with nothing outstanding. ``make revc1-rst-cfg-write-fails``
+       shows the run failing on revision C's RTL.
    * - E1
      - Two tags at lags 0 and 2 of slot s+1, of 0.5 and 1.0 in opposite
        phase, sum to a correlation that peaks at lag 127 of slot s (m(127)

@@ -11,6 +11,11 @@ interface*, and the behaviour in *beas-rre specification*.
 Views
 -----
 
+Release 1.5 is revision C1, level ``beas_rre_revc1``: revision C's layout with the register
+write channel's reset mended in the metal layers alone. ``make handoff-revc1`` builds its views
+into ``build/revc1/handoff/`` and ``make handoff-revc1-commit`` copies its LEF and Liberty files
+into ``views/revc1/``. Section *Revision C1* gives what changed.
+
 Release 1.3 is the 83.2 MHz grade, level ``beas_rre_f83``: release 1.2's function laid out
 anew for ``clk_core`` at 12.019 ns, with the same outline, ports, pin shapes, pin order and power
 feed. ``make handoff-f83`` builds its views into ``build/f83/handoff/``, with its mode SDC files
@@ -525,3 +530,42 @@ Each AXI4-Lite input has zero minimum input delay, so its hold margin is what th
 input path holds. The other inputs keep 6 ps or more at ff, within 3 ps of their margin
 before, since the new and rerouted wires couple to their nets. A later change can raise more of them in the same way, from
 the spare delay cells of the clusters near the register port.
+
+Revision C1
+~~~~~~~~~~~
+
+Revision C1 (release 1.5) is revision C with the register write channel's reset mended by a
+metal-only change (``make revc1``, ``flow/revc1.mk``). The write channel starts no write while
+the synchronized register reset or its synchronous copy is low, and ``s_axil_bvalid`` is gated
+by the same term (*beas-rre specification*, section *Clocks and resets*). The change takes five
+spares of the cluster nearest the write channel, two ``nand2_1``, an ``inv_2`` and two
+``nor2_1``, and wires them as ``flow/revc1/settings.tcl`` lists:
+
+================== ============ ====================================================
+gate               cell         function
+================== ============ ====================================================
+``write_closed``   ``nand2_1``  NOT (``rst_cfg_sync_n`` AND ``rst_cfg_q_n``)
+``start_n``        ``inv_2``    NOT ``write_start``
+``start_open``     ``nor2_1``   ``write_start`` AND NOT ``write_closed``, now the
+                                write capture gate's enable and ``write_accept``'s
+                                next state
+``response_n``     ``nand2_1``  NOT of the response flop, inputs joined
+``response_open``  ``nor2_1``   the response flop AND NOT ``write_closed``, now the
+                                input of ``s_axil_bvalid``'s output buffer
+================== ============ ====================================================
+
+``flow/revc1/patch.tcl`` finds the nets from instance pins and the cluster by distance, so the
+same script makes the change on revision C's placed database in CI. The steps after the patch
+are those of section *Metal-only changes*, and ``signoff/beas_rre_revc1.toml`` signs it off
+against revision C's final layout. Its ``files.synth`` is the grade's synthesized netlist with
+the same five gates added as new cells by the same script, which ``make revc1-equiv-synth``
+proves equal to the mended RTL. A resynthesis of the mended RTL builds the lanes' partial
+products anew, and sign-off's proof of the layout against it was left undecided there.
+
+The SoC sees the same LEF abstract as revision C's, and the same clocks, latencies and port
+budgets. ``s_axil_bvalid`` now passes two gates on its way out: its clock-to-output in the
+Liberty views at the smallest load rises from 3.93 to 4.68 ns at the slow corner and from 1.42 to
+1.64 ns at the fast one, well inside the port's 13.3 ns budget. ``make handoff-revc1`` builds the
+views into ``build/revc1/handoff/`` and ``make handoff-revc1-commit`` copies its LEF and Liberty
+files into ``views/revc1/``. The spare map of ``views/revc/`` holds for revision C1 but for the
+five cells of cluster ``c187`` that the change takes (``spare_c187_0`` to ``spare_c187_4``).
