@@ -41,3 +41,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,
 043,2026-12-24,dce1f4b,metal-only change on revision C (sign-off; frozen base layers and via3 to met5),0.630,0.000,0.016,not measured (scratch route of 15 nets),0,562063,50901
 044,2026-12-24,2c186ad,revision C and its metal-only change rebuilt from a clean clone (DEFs byte for byte; not signed off),0.630,0.000,0.015,none (first and last route),0,562063,50901
 045,2026-12-24,c10d64c,clean release run of release 1.4 (make signoff --release: six sign-off runs pass; every own check passes),0.630,0.000,0.015,none (first and last route),0,562063,50901
+046,2026-12-25,bb4d936,revision C1: metal-only mend of the write channel's reset on revision C (sign-off with --record; frozen base layers and via3 to met5),0.630,0.000,0.015,not measured (scratch route of 10 nets),0,562063,50901
+047,2026-12-25,512b9ce,revision C1 rebuilt from a clean clone (make revc1; DEF and views byte for byte) and signed off with --release,0.630,0.000,0.015,not measured (scratch route of 10 nets),0,562063,50901
