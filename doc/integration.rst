@@ -206,15 +206,13 @@ Resets
 Each domain has an active-low reset, ``rst_core_n``, ``rst_cfg_n``,
 ``rst_rx_n`` and ``rst_fab_n``, which may be asserted and released at any
 time. Assertion acts at once, except on the write handshake flops and the
-staging registers, which clear on the second or third ``clk_cfg`` edge after
-``rst_cfg_n`` falls, so ``clk_cfg`` must keep running while ``rst_cfg_n`` is
-low. The register write channel still shuts at once. ``s_axil_bvalid`` falls
-and no new write starts, but a write whose ``awready`` and ``wready`` are
-already high is performed on the next ``clk_cfg`` edge without a response,
-so the AXI4-Lite master should be reset with the block. Release is
-synchronized inside, and a port is ready at the earliest on the third rising
-edge of its clock after its reset input rises, the register write channel
-on the fifth.
+staging registers, which clear on a later ``clk_cfg`` edge, so ``clk_cfg``
+must keep running while ``rst_cfg_n`` is low. Release is synchronized
+inside, and a port is ready at the earliest on the third rising edge of its
+clock after its reset input rises. The register write channel differs around
+``rst_cfg_n`` and gives no response to a write it had captured when the
+reset fell, so the AXI4-Lite master should be reset with the block
+(*beas-rre interface*, section *Where requests meet*).
 
 A domain may be reset alone. *beas-rre specification*, section *Reset of one
 domain alone*, gives the effect, and ``make reset-crossings`` lists the

@@ -130,13 +130,22 @@ the ingest and the engine at a set swap            The swap happens only when a 
 a round accepted while rst_cfg_n holds enable 0    The round waits in the fill set until enable is committed.
 first access after a reset                         A port is not ready until the third rising edge of its
                                                    clock after the reset input rises, and the register write
-                                                   channel (``awready``, ``wready``) not until the fifth. An
+                                                   channel (``awready``, ``wready``) not until the fifth, when
+                                                   the synchronous copy of the register reset has released. A
+                                                   write already captured when ``rst_cfg_n`` fell keeps
+                                                   ``awready`` and ``wready`` high until the next ``clk_cfg``
+                                                   edge, which follows the release when no edge falls inside
+                                                   the pulse; they are low from that edge until the fifth. An
                                                    access presented in the first cycle after the reset waits,
                                                    and is then taken and answered once, as any other.
-``rst_cfg_n`` asserted                             ``s_axil_bvalid`` falls at once and stays low until a new
-                                                   write is accepted after the release. A write whose
-                                                   ``awready`` and ``wready`` are already high is performed
-                                                   on the next ``clk_cfg`` edge without a response.
+``rst_cfg_n`` asserted                             The register write channel starts no new write from the
+                                                   assertion, for a pulse of any width, even one that no
+                                                   ``clk_cfg`` edge falls inside. ``s_axil_bvalid`` falls at
+                                                   once and stays low until a new write is accepted after the
+                                                   release. A write whose ``awready`` and ``wready`` are
+                                                   already high is performed on the next ``clk_cfg`` edge, and
+                                                   a commit in it is made whole, but it gets no response, so
+                                                   the master is to be reset with the block.
 ================================================== ===========================================================
 
 Records

@@ -437,17 +437,10 @@ could meet a commit edge and leave a mixed committed set that a take copies
 before the committed ``enable`` is cleared. The clear needs ``clk_cfg`` to run
 while ``rst_cfg_n`` is low.
 
-The write channel itself shuts as soon as ``rst_cfg_n`` is asserted, for a
-pulse of any width, even one that no ``clk_cfg`` edge falls inside.
-``s_axil_bvalid`` is low from the assertion, and no new write starts until
-the synchronous copy has released. A write whose ``awready`` and ``wready``
-were already high when ``rst_cfg_n`` fell is still performed on the next
-``clk_cfg`` edge, and a commit in it is made whole. Its response is not shown,
-because the master is expected to be reset with the block. ``awready`` and
-``wready`` are low from that edge. After ``rst_cfg_n`` rises, the reset
-synchronizer releases on the second ``clk_cfg`` rising edge and the
-synchronous copy after the fourth. ``s_axil_bvalid`` stays low until a new
-write is accepted.
+The register write channel starts no write while ``rst_cfg_n`` or the
+synchronous copy is low, and ``s_axil_bvalid`` is gated by the same term.
+What its ports show during and after the reset is stated in *beas-rre
+interface*, section *Where requests meet*.
 
 The CIR FIFO's read side is held in reset by either ``rst_core_n`` or
 ``rst_rx_n``, and its write side by either, each released in its own domain.
@@ -479,11 +472,9 @@ reset            effect
                  values. The staging and committed registers keep their
                  values. Events in flight may be lost, but no event is raised
                  by the reset.
-``rst_cfg_n``    Events, ``STATUS.staged`` and ``irq`` clear at once.
-                 ``s_axil_bvalid`` falls at once and the write channel starts
-                 no new write, but a write whose ``awready`` and ``wready``
-                 are already high is performed on the next ``clk_cfg`` edge
-                 without a response. The write handshake, the staging
+``rst_cfg_n``    Events, ``STATUS.staged`` and ``irq`` clear at once. The
+                 register write channel shuts as *beas-rre interface*,
+                 section *Where requests meet*, states. The staging
                  registers and the committed ``enable`` return to their
                  defaults on the second or third ``clk_cfg`` edge. The read
                  channel is not ready during the reset. The engine finishes
@@ -493,14 +484,11 @@ reset            effect
                  during the reset.
 ================ ==================================================================
 
-No port accepts a transfer while the logic behind it is in reset. A register
-write that the port had already captured when ``rst_cfg_n`` falls (its
-``awready`` and ``wready`` high) is still performed, as the table says. A port
-becomes ready at the earliest on the third rising edge of its clock after its
-reset input rises. The register write channel
-waits for the synchronous copy of its reset, so ``awready`` and ``wready``
-rise on the fifth edge at the earliest. A write presented in the first cycle
-after the release waits, and is then taken and answered once, as any other.
+No port accepts a new transfer while the logic behind it is in reset, and a
+port becomes ready at the earliest on the third rising edge of its clock
+after its reset input rises. The register write channel's readiness around
+``rst_cfg_n``, with a write it had captured when the reset fell, is stated in
+*beas-rre interface*, section *Where requests meet*.
 
 Modes and test
 --------------
